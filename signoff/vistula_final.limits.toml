@@ -112,3 +112,10 @@ max = 30000
 [[goal]]
 figure = "bench_candidate_cycles"
 max = 650
+
+# Outline, fixed at the base revision's RTL freeze and shared by both revisions:
+# die 1,836.48 x 1,232.28 um (3:2), core 1,816.32 x 1,209.60 um
+[[goal]]
+figure = "die_area_um2"
+min = 2263000
+max = 2263100

@@ -4,7 +4,7 @@
 # Usage: tb/run_local.sh [base|final] [test ...]
 set -u
 
-root=/work/main
+root=$(cd "$(dirname "$0")/.." && pwd)
 config=${1:-base}
 shift || true
 design=$root/designs/vistula_$config.json
