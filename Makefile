@@ -55,7 +55,7 @@ STAGE_REPORTS = for mode in func shift; do for corner in slow fast; do \
 	done; done
 
 cts: place
-	$(call stage,cts,flow/setup.tcl flow/cts.tcl constraints/func.sdc $(BUILD)/4_place.odb,$(RUN_OPENROAD) flow/cts.tcl)
+	$(call stage,cts,flow/setup.tcl flow/cts.tcl flow/cts_free.tcl flow/clock_split.tcl constraints/func.sdc $(BUILD)/4_place.odb,$(RUN_OPENROAD) flow/cts.tcl)
 	$(call stage,cts-report,flow/setup.tcl flow/report_stage.tcl constraints/func.sdc constraints/shift.sdc $(BUILD)/5_cts.odb,\
 	    export STAGE=cts; $(STAGE_REPORTS); cat $(BUILD)/reports/cts_*_summary.rpt)
 
@@ -70,13 +70,13 @@ route: cts
 # fourth does the same in the shift mode, and the fifth mends only the last slew and capacitance
 # misses.
 eco: route
-	$(call stage,eco,flow/setup.tcl flow/eco_prepare.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc $(BUILD)/6_route.odb,\
+	$(call stage,eco,flow/setup.tcl flow/eco_prepare.tcl flow/extract.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/clock_split.tcl constraints/func.sdc $(BUILD)/6_route.odb,\
 	    $(RUN_OPENROAD) flow/eco_prepare.tcl && ECO_IN=6_eco_start ECO_OUT=6_eco1 $(RUN_OPENROAD) flow/eco.tcl)
-	$(call stage,eco2,flow/setup.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc $(BUILD)/6_eco1.odb,\
+	$(call stage,eco2,flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/clock_split.tcl constraints/func.sdc $(BUILD)/6_eco1.odb,\
 	    ECO_IN=6_eco1 ECO_OUT=6_eco2 $(RUN_OPENROAD) flow/eco.tcl)
-	$(call stage,eco3,flow/setup.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc $(BUILD)/6_eco2.odb,\
+	$(call stage,eco3,flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/clock_split.tcl constraints/func.sdc $(BUILD)/6_eco2.odb,\
 	    ECO_IN=6_eco2 ECO_OUT=6_eco3 ECO_NAME=eco3 ECO_DRIVERS_FIRST=1 ECO_SETUP_MARGIN=0.3 $(RUN_OPENROAD) flow/eco.tcl)
-	$(call stage,eco4,flow/setup.tcl flow/extract.tcl flow/eco.tcl constraints/shift.sdc $(BUILD)/6_eco3.odb,\
+	$(call stage,eco4,flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/clock_split.tcl constraints/shift.sdc $(BUILD)/6_eco3.odb,\
 	    ECO_IN=6_eco3 ECO_OUT=6_eco4 ECO_NAME=eco4 ECO_MODE=shift ECO_DRIVERS_FIRST=1 ECO_SETUP_MARGIN=0.3 $(RUN_OPENROAD) flow/eco.tcl)
 	$(call stage,eco5,flow/setup.tcl flow/extract.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_pins.tcl constraints/func.sdc $(BUILD)/6_eco4.odb,\
 	    ECO_IN=6_eco4 ECO_OUT=6_eco $(RUN_OPENROAD) flow/eco_pins.tcl)
@@ -109,13 +109,15 @@ CTS_PROBE_unbalanced := $(CTS_PROBE_buf2root) -no_insertion_delay
 CTS_PROBE_dlyroot := $(CTS_PROBE_COMMON) -root_buf sg13g2_dlygate4sd3_1
 CTS_PROBE_ungatedroot := flow
 CTS_PREPARE_ungatedroot := flow/cts_probe_ungated_root.tcl
-CTS_PROBES := flow buf4 buf2root unbalanced dlyroot ungatedroot
+CTS_PROBE_free := flow
+CTS_FREE_free := 1
+CTS_PROBES := flow buf4 buf2root unbalanced dlyroot ungatedroot free
 
 .PHONY: cts-probe $(addprefix cts-probe-,$(CTS_PROBES))
 cts-probe: $(addprefix cts-probe-,$(CTS_PROBES))
 $(addprefix cts-probe-,$(CTS_PROBES)): cts-probe-%: place
 	@mkdir -p $(BUILD)/logs
-	CTS_PROBE_NAME=$* CTS_PROBE_ARGS='$(CTS_PROBE_$*)' CTS_PROBE_PREPARE='$(CTS_PREPARE_$*)' $(RUN_OPENROAD) flow/cts_probe.tcl > $(BUILD)/logs/cts-probe-$*.log 2>&1 \
+	CTS_PROBE_NAME=$* CTS_PROBE_ARGS='$(CTS_PROBE_$*)' CTS_PROBE_PREPARE='$(CTS_PREPARE_$*)' CTS_PROBE_FREE='$(CTS_FREE_$*)' $(RUN_OPENROAD) flow/cts_probe.tcl > $(BUILD)/logs/cts-probe-$*.log 2>&1 \
 	    || { tail -n 20 $(BUILD)/logs/cts-probe-$*.log; exit 1; }
 	@cat $(BUILD)/reports/cts_probe_$*.rpt
 

@@ -30,13 +30,17 @@ set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set centre_row [row_at $centre_x $centre_y]
 set row_height [[$centre_row getBBox] dy]
 set first_y [expr {[[$centre_row getBBox] yMin] - 3 * $row_height}]
-set root_units {ingress pcfich pbch dematch viterbi control mch}
+set root_units {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_clock_reset\.u_gate_(\w+)\.u_cell$} [$inst getName] -> unit]} { lappend root_units $unit }
+}
+set root_units [lsort $root_units]
+if {[llength $root_units] < 7} {
+    stage_fail "found [llength $root_units] root gates: $root_units"
+}
 set root_cells {}
 foreach unit $root_units {
     set gate [$block findInst u_clock_reset.u_gate_$unit.u_cell]
-    if {$gate eq "NULL"} {
-        stage_fail "root gate of $unit is missing"
-    }
     set cluster [list $gate]
     set net [[$gate findITerm GATE] getNet]
     while 1 {
@@ -86,22 +90,6 @@ foreach inst [$block getInsts] {
     lappend srams $inst
 }
 puts "cts: [llength $srams] SRAM clock pins held out of the tree"
-
-# Build the trees
-# Liberty's fanout limit of 8 binds clock nets too, so leaves take at most eight sinks.
-# The trees get no non-default rules, because global routing drops them one net at a time
-# where it is congested, each after another 50 iterations.
-clock_tree_synthesis \
-    -sink_clustering_enable \
-    -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 50 \
-    -distance_between_buffers 100 \
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -apply_ndr none \
-    -repair_clock_nets
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-puts "cts: trees built"
 
 # Read a pin's late arrival, which comes from the slow corner
 proc arrival {pin} {
@@ -179,6 +167,23 @@ proc add_delay {net x y goal measure prefix} {
     return $added
 }
 
+# Build the trees
+# Liberty's fanout limit of 8 binds clock nets too, so leaves take at most eight sinks.
+# The trees get no non-default rules, because global routing drops them one net at a time
+# where it is congested, each after another 50 iterations.
+clock_tree_synthesis \
+    -sink_clustering_enable \
+    -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 50 \
+    -distance_between_buffers 100 \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -apply_ndr none \
+    -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "cts: trees built"
+source $flow_dir/cts_free.tcl
+
 # Balance clk_reg to clk_core at its root
 # Both trees start at their own ports, so the delay goes between the clk_reg port and its tree.
 set reg_port [$block findBTerm clk_reg]
@@ -217,7 +222,7 @@ puts "cts: [llength $taps] nets in the ungated clk_core tree"
 # the flops that drive or capture its data, at the slow corner.
 set sram_lead 0.7
 set wire_delay 0.0008
-set branch_master [$db findMaster sg13g2_buf_16]
+set branch_master [$db findMaster sg13g2_buf_8]
 set sram_goals {}
 foreach sram $srams {
     set name [$sram getName]
@@ -347,46 +352,9 @@ foreach {pattern clock} $port_clocks {
 puts "cts: $pulled steps pulled late port registers towards the mean"
 
 # Split clock nets over the fanout limit
-# The tree builder leaves a few small gated nets on one buffer, so their sinks are shared out,
-# eight at most, over new buffers in order of position.
-set fanout_limit 8
-set split_master [$db findMaster sg13g2_buf_16]
-set split 0
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-    set output [$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]]
-    set net [$output getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            set box [[$iterm getInst] getBBox]
-            lappend loads [list $iterm [$box xMin] [$box yMin]]
-        }
-    }
-    if {[llength $loads] <= $fanout_limit} continue
-    set loads [lsort -integer -index 1 $loads]
-    set groups [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
-    for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $loads [expr {$group * [llength $loads] / $groups}] [expr {($group + 1) * [llength $loads] / $groups - 1}]]
-        set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
-        set name [$net getName]_split_$group
-        set buffer [odb::dbInst_create $block $split_master $name]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set group_net [odb::dbNet_create $block $name]
-        $group_net setSigType CLOCK
-        foreach member $members {
-            set iterm [lindex $member 0]
-            $iterm disconnect
-            $iterm connect $group_net
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $group_net
-    }
-    incr split
-}
+# The tree builder leaves a few small gated nets on one buffer.
+source $flow_dir/clock_split.tcl
+set split [split_clock_nets ""]
 estimate_parasitics -placement
 puts "cts: $split clock nets split to $fanout_limit sinks or fewer"
 

@@ -2,7 +2,8 @@
 # The probe runs flow/cts.tcl up to its tree builder, builds the trees with the arguments of
 # CTS_PROBE_ARGS ("flow" keeps those of flow/cts.tcl) and reports the ungated part of the trees,
 # which toggles in an idle block. It writes no database. CTS_PROBE_PREPARE can name a script that
-# changes the clock nets just before the builder runs.
+# changes the clock nets just before the builder runs, and CTS_PROBE_FREE=1 adds the flow's own
+# free-running branches after it.
 foreach name {CTS_PROBE_NAME CTS_PROBE_ARGS} {
     if {![info exists ::env($name)]} {
         puts "FAIL: $name is not set"
@@ -22,6 +23,10 @@ proc clock_tree_synthesis {args} {
     cts_probe_build {*}$probe_args
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
+    if {[info exists ::env(CTS_PROBE_FREE)] && $::env(CTS_PROBE_FREE) eq "1"} {
+        puts "cts_probe: building the free-running branches (flow/cts_free.tcl)"
+        uplevel #0 {source $flow_dir/cts_free.tcl}
+    }
     set block [ord::get_db_block]
 
     # Walk the ungated trees from the clock ports
@@ -47,7 +52,7 @@ proc clock_tree_synthesis {args} {
                 incr registers
                 continue
             }
-            dict set ungated $name [expr {[string match delaybuf* $name] ? "delay" : [string match sg13g2_slgcp* $master] ? "gate" : "tree"}]
+            dict set ungated $name [expr {[string match delaybuf* $name] || [string match *_delay_* $name] ? "delay" : [string match sg13g2_slgcp* $master] ? "gate" : "tree"}]
             dict incr masters $master
             if {[string match sg13g2_slgcp* $master]} continue
             foreach output [$inst getITerms] {

@@ -29,35 +29,8 @@ foreach corner $corners {
     read_spef -corner $corner $build/${eco_in}_$corner.spef
 }
 
-# Summarize setup and hold over both corners
-proc slack_line {label} {
-    set line [format "%s: setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $label \
-        [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
-    puts "eco: $line"
-    return $line
-}
-# Count slew, capacitance and fanout violators
-# Fanout is counted here from the database (loads other than antenna diodes, limit 8), because the
-# timer's own fanout count crashed with two corners loaded.
-proc fanout_violators {} {
-    global block
-    set count 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} { incr loads }
-        }
-        if {$loads > 8} { incr count }
-    }
-    return $count
-}
-proc electrical_line {label} {
-    set line [format "%s: %d slew, %d capacitance, %d fanout violators" $label \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [fanout_violators]]
-    puts "eco: $line"
-    return $line
-}
+source $flow_dir/eco_common.tcl
+source $flow_dir/clock_split.tcl
 set summary [open $reports/${eco_out}_summary.rpt w]
 
 # Time the routed design as sign-off does, in one mode
@@ -135,63 +108,7 @@ puts "eco: $tie_split tie nets shared out"
 puts $summary "tie nets shared out to eight loads or fewer: $tie_split"
 
 # Split clock nets over the fanout limit
-# Liberty's fanout limit of 8 binds clock nets too. A clock net is one that reaches a register's,
-# gate's or SRAM's clock pin. Its loads are shared out, eight at most, over new buffers of one
-# master in order of position, so that every load sees one more buffer stage.
-set fanout_limit 8
-set split_master [$db findMaster sg13g2_buf_16]
-proc reaches_clock_pin {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} { return 1 }
-    }
-    return 0
-}
-set split 0
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match sg13g2_buf_* $master] && $master ne "sg13g2_slgcp_1"} continue
-    set net [[$inst findITerm [expr {$master eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]] getNet]
-    if {$net eq "NULL"} continue
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne "" && \
-                [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-            set box [[$iterm getInst] getBBox]
-            lappend loads [list $iterm [$box xMin] [$box yMin]]
-        }
-    }
-    if {[llength $loads] <= $fanout_limit} continue
-    if {[$net getSigType] ne "CLOCK" && ![reaches_clock_pin $net]} {
-        set clocked 0
-        foreach load $loads {
-            set sink_net [[[lindex $load 0] getInst] findITerm X]
-            if {$sink_net ne "NULL" && [$sink_net getNet] ne "NULL" && [reaches_clock_pin [$sink_net getNet]]} { set clocked 1 }
-        }
-        if {!$clocked} continue
-    }
-    set loads [lsort -integer -index 1 $loads]
-    set groups [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
-    for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $loads [expr {$group * [llength $loads] / $groups}] [expr {($group + 1) * [llength $loads] / $groups - 1}]]
-        set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
-        set name eco_[$net getName]_split_$group
-        set buffer [odb::dbInst_create $block $split_master ${name}_buffer]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set group_net [odb::dbNet_create $block $name]
-        $group_net setSigType CLOCK
-        foreach member $members {
-            set iterm [lindex $member 0]
-            $iterm disconnect
-            $iterm connect $group_net
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $group_net
-    }
-    puts "eco: split [$net getName] ([llength $loads] loads) over $groups buffers"
-    incr split
-}
+set split [split_clock_nets eco_]
 puts $summary "clock nets split to $fanout_limit loads or fewer: $split"
 
 # Estimate the new nets and read the extraction again for the others
@@ -291,112 +208,4 @@ if {$eco_mode eq "func"} {
 }
 puts $summary [slack_line "after repair, before legalization"]
 
-# Legalize new and changed cells only
-# Every cell that kept its master is locked where it is, so only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-utl::teeStringBegin
-check_placement -verbose
-set placement_log [utl::teeStringEnd]
-if {[regexp {\[(WARNING|ERROR) DPL-\d+\][^\n]*} $placement_log problem]} {
-    stage_fail "check_placement after the ECO: $problem"
-}
-
-# Take up the wires of every net whose pins changed or moved
-set changed_insts 0
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    incr changed_insts
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched [$net getName] $net
-    }
-}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        dict set touched [$net getName] $net
-    }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts $summary "changed or new cells: $changed_insts, nets routed again: [dict size $touched]"
-puts "eco: $changed_insts changed or new cells, [dict size $touched] nets routed again"
-
-global_connect
-utl::teeStringBegin
-set failed [catch {global_route -end_incremental -congestion_report_file $reports/${eco_out}_congestion.rpt} message]
-set route_log [utl::teeStringEnd]
-if {$failed} {
-    stage_fail "incremental global route: $message"
-}
-if {[file exists $reports/${eco_out}_congestion.rpt] && [file size $reports/${eco_out}_congestion.rpt] > 0} {
-    stage_fail "incremental global route left overflow, see $reports/${eco_out}_congestion.rpt"
-}
-
-# Fill the rows and route in detail
-filler_placement $fill_masters
-global_connect
-proc route_in_detail {label} {
-    global reports summary eco_out
-    set start [clock seconds]
-    detailed_route -output_drc $reports/${eco_out}_drc.rpt -verbose 1
-    set minutes [expr {([clock seconds] - $start) / 60.0}]
-    set markers 0
-    if {[file exists $reports/${eco_out}_drc.rpt]} {
-        set channel [open $reports/${eco_out}_drc.rpt]
-        set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-        close $channel
-    }
-    puts $summary [format "%s: %.1f minutes, %d markers" $label $minutes $markers]
-    puts "eco: $label took [format %.1f $minutes] minutes and left $markers markers"
-    global_connect
-    return $markers
-}
-set markers [route_in_detail "detailed route"]
-
-# Repair antennas, three rounds at most
-set antenna_nets [check_antennas -report_file $reports/${eco_out}_antennas.rpt]
-for {set round 1} {$antenna_nets > 0 && $round <= 3} {incr round} {
-    puts "eco: $antenna_nets nets with antenna violations, repairing"
-    remove_fillers
-    repair_antennas sg13g2_antennanp -ratio_margin 30
-    filler_placement $fill_masters
-    global_connect
-    set markers [route_in_detail "detailed route after antenna repair round $round"]
-    set antenna_nets [check_antennas -report_file $reports/${eco_out}_antennas.rpt]
-}
-puts $summary "antenna: $antenna_nets nets in violation"
-
-write_db $build/$eco_out.odb
-puts "eco: wrote $build/$eco_out.odb"
-
-# Time the result on fresh parasitics
-extract_corners $eco_out
-set ::clock_tree_built 1
-read_sdc constraints/$eco_mode.sdc
-puts $summary [slack_line "after the ECO, extracted"]
-puts $summary [electrical_line "after the ECO, extracted"]
-close $summary
-report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 3 > $reports/${eco_out}_after_setup.rpt
-report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 3 > $reports/${eco_out}_after_hold.rpt
-report_check_types -max_slew -max_capacitance -violators > $reports/${eco_out}_after_electrical.rpt
-
-if {$markers > 0 || $antenna_nets > 0} {
-    puts "eco: WARNING the ECO left $markers markers and $antenna_nets antenna nets"
-}
+source $flow_dir/eco_route.tcl
