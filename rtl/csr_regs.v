@@ -189,6 +189,13 @@ module csr_regs #(
     // live. A set event wins over a clearing write in the same cycle.
     wire irq_take = (irq_request != irq_ack) & ~view_hold;
 
+    // Load a view only when the core's value differs from it, so that the
+    // view flops get a clock gate and hold still while the core is quiet.
+    wire load_subframe = ~view_hold & (count_subframe != view_subframe);
+    wire load_dci      = ~view_hold & (count_dci != view_dci);
+    wire load_mch      = ~view_hold & (count_mch != view_mch);
+    wire load_status   = ~view_hold & (status != view_status);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             irq_ack       <= 1'b0;
@@ -201,12 +208,20 @@ module csr_regs #(
             if (irq_take) begin
                 irq_ack <= irq_request;
             end
-            irq_status <= (irq_status & ~({5{write_clear}} & data[4:0])) | (irq_offered & {5{irq_take}});
-            if (!view_hold) begin
+            if (irq_take | write_clear) begin
+                irq_status <= (irq_status & ~({5{write_clear}} & data[4:0])) | (irq_offered & {5{irq_take}});
+            end
+            if (load_subframe) begin
                 view_subframe <= count_subframe;
-                view_dci      <= count_dci;
-                view_mch      <= count_mch;
-                view_status   <= status;
+            end
+            if (load_dci) begin
+                view_dci <= count_dci;
+            end
+            if (load_mch) begin
+                view_mch <= count_mch;
+            end
+            if (load_status) begin
+                view_status <= status;
             end
         end
     end
