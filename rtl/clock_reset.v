@@ -54,6 +54,8 @@ module clock_reset #(
     input  wire                    fifo_not_empty,
     input  wire                    mtch_tvalid,
     input  wire                    fifo_reset,
+    input  wire                    event_strobe,
+    input  wire                    status_busy,
 
     // gated clocks
     output wire                    clk_ingress,
@@ -62,7 +64,8 @@ module clock_reset #(
     output wire                    clk_dematch,
     output wire                    clk_viterbi,
     output wire                    clk_control,
-    output wire                    clk_mch
+    output wire                    clk_mch,
+    output wire                    clk_status
 );
 
     // register-domain request as seen by the core
@@ -235,6 +238,7 @@ module clock_reset #(
     reg enable_viterbi;
     reg enable_control;
     reg enable_mch;
+    reg enable_status;
 
     // Every gate is open while the core is in reset, so the gated units
     // see clock edges during reset as well as the asynchronous clear.
@@ -247,6 +251,7 @@ module clock_reset #(
             enable_viterbi <= 1'b1;
             enable_control <= 1'b1;
             enable_mch     <= 1'b1;
+            enable_status  <= 1'b1;
         end else begin
             enable_ingress <= ingress_busy | demap_wake | strobe;
             enable_pcfich  <= pcfich_busy | ingress_busy;
@@ -255,6 +260,7 @@ module clock_reset #(
             enable_viterbi <= viterbi_busy | accept_busy | vd_cmd_valid;
             enable_control <= scheduler_busy | head_valid | pb_frame_ready | dci_valid;
             enable_mch     <= parser_busy | fifo_not_empty | mtch_tvalid | fifo_reset;
+            enable_status  <= strobe | event_strobe | scheduler_busy | enable_control | parser_busy | enable_mch | status_busy | config_block;
         end
     end
 
@@ -306,6 +312,17 @@ module clock_reset #(
         .enable(enable_mch),
         .test_enable(scan_en),
         .gated_clk(clk_mch)
+    );
+
+    // The status gate passes an edge one cycle after its terms, so each term
+    // comes a cycle ahead of what the gated flops take: the strobe register
+    // ahead of reg_buffer's registered strobe decisions, and a sender's
+    // enable flop or busy ahead of its pulses.
+    clock_gate u_gate_status (
+        .clk(clk_core),
+        .enable(enable_status),
+        .test_enable(scan_en),
+        .gated_clk(clk_status)
     );
 
 endmodule

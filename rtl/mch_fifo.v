@@ -12,8 +12,9 @@ module mch_fifo #(
     input  wire        tdec_first,
     input  wire        tdec_last,
 
-    // read side, clk_core
+    // read side, the synchronizers on clk_core and the rest on the parser's clock
     input  wire        clk_core,
+    input  wire        clk_read,
     input  wire        rd_rst_n,
     output wire        rd_valid,
     input  wire        rd_ready,
@@ -76,15 +77,22 @@ module mch_fifo #(
 
     always @(posedge clk_tdec or negedge wr_rst_n) begin
         if (!wr_rst_n) begin
-            write_binary <= {POINTER_WIDTH{1'b0}};
-            write_gray <= {POINTER_WIDTH{1'b0}};
             write_full <= 1'b0;
             write_alive <= 1'b0;
         end else begin
             write_alive <= 1'b1;
+            write_full <= (write_gray_next == full_pattern);
+        end
+    end
+
+    // load the pointer only on a push
+    always @(posedge clk_tdec or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            write_binary <= {POINTER_WIDTH{1'b0}};
+            write_gray <= {POINTER_WIDTH{1'b0}};
+        end else if (write_push) begin
             write_binary <= write_binary_next;
             write_gray <= write_gray_next;
-            write_full <= (write_gray_next == full_pattern);
         end
     end
 
@@ -124,22 +132,33 @@ module mch_fifo #(
     assign read_binary_next = read_binary + {{ADDRESS_WIDTH{1'b0}}, read_pop};
     assign read_gray_next = read_binary_next ^ (read_binary_next >> 1);
 
-    always @(posedge clk_core or negedge rd_rst_n) begin
+    always @(posedge clk_read or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
-            read_binary <= {POINTER_WIDTH{1'b0}};
-            read_gray <= {POINTER_WIDTH{1'b0}};
             read_not_empty <= 1'b0;
             read_alive <= 1'b0;
         end else begin
             read_alive <= 1'b1;
-            read_binary <= read_binary_next;
-            read_gray <= read_gray_next;
             read_not_empty <= (read_gray_next != write_gray_synced);
         end
     end
 
+    // load the pointer only on a pop
+    always @(posedge clk_read or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            read_binary <= {POINTER_WIDTH{1'b0}};
+            read_gray <= {POINTER_WIDTH{1'b0}};
+        end else if (read_pop) begin
+            read_binary <= read_binary_next;
+            read_gray <= read_gray_next;
+        end
+    end
+
+    // Wake the read side from the synchronized write pointer, because the
+    // registered empty flag only moves while the parser's clock runs.
+    wire pointers_differ = (read_gray != write_gray_synced);
+
     assign rd_data = storage[read_binary[ADDRESS_WIDTH-1:0]];
-    assign fifo_not_empty = rd_valid;
+    assign fifo_not_empty = rd_valid | pointers_differ;
     assign fifo_reset = ~write_side_ready;
 
 endmodule

@@ -2,6 +2,8 @@
 
 module reg_buffer (
     input  wire         clk,
+    input  wire         clk_context,
+    input  wire         clk_capture,
     input  wire         rst_n,
 
     // subframe strobe from its port register
@@ -108,12 +110,12 @@ module reg_buffer (
     // PBCH frame start
     output reg          pbch_frame_start,
     output wire [9:0]   pbch_frame_sfn,
-    output reg  [8:0]   pbch_frame_cell_id,
+    output wire [8:0]   pbch_frame_cell_id,
 
     // events and status
     output reg          event_strobe,
-    output reg  [9:0]   event_sfn,
-    output reg  [3:0]   event_subframe,
+    output wire [9:0]   event_sfn,
+    output wire [3:0]   event_subframe,
     output reg          event_skipped,
     output wire [1:0]   status_bank0,
     output wire [1:0]   status_bank1
@@ -264,18 +266,36 @@ module reg_buffer (
         strobe_sfn
     };
 
-    always @(posedge clk) begin
-        if (take[0]) begin
+    // The contexts sit behind a root gate that opens one cycle after the
+    // strobe, so each takes its copy on the edge after the take and reads
+    // the configuration one cycle later than the bank states do.
+    reg [1:0] context_load;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            context_load <= 2'b00;
+        end else begin
+            context_load <= take;
+        end
+    end
+
+    always @(posedge clk_context) begin
+        if (context_load[0]) begin
             context0 <= strobe_context;
         end
-        if (take[1]) begin
+        if (context_load[1]) begin
             context1 <= strobe_context;
         end
     end
 
-    // subframe being filled, for the correlator
-    assign fill_subframe = last_taken ? context1[13:10] : context0[13:10];
-    assign fill_cell_id = last_taken ? context1[22:14] : context0[22:14];
+    // Subframe being filled, for the correlator. In the cycle before its
+    // copy lands, the new bank's subframe and cell ID come from the strobe
+    // register and the configuration view, which the copy takes next.
+    wire [CONTEXT_WIDTH-1:0] newest_context = last_taken ? context1 : context0;
+    wire                     context_landing = |context_load;
+
+    assign fill_subframe = context_landing ? strobe_subframe : newest_context[13:10];
+    assign fill_cell_id = context_landing ? cfg_cell_id : newest_context[22:14];
 
     // head bank context
     wire [CONTEXT_WIDTH-1:0] head_context = head_bank ? context1 : context0;
@@ -304,16 +324,19 @@ module reg_buffer (
 
     // Skip record. Its anchor is the bank taken last, which holds the newest
     // subframe when the first skip happens, and the record goes out right
-    // after that bank's summary. A skip in the cycle that takes the record
-    // starts a new one.
-    reg skip_active;
-    reg skip_anchor;
+    // after that bank's summary. The record is gated and takes a skip from
+    // its registered event one cycle after the strobe, so a skip in the
+    // cycle that takes the record starts a new one.
+    reg  skip_active;
+    reg  skip_anchor;
+    wire skip_seen = event_skipped;
+    wire skip_opens = skip_seen & (skip_taken | ~skip_active);
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk_context or negedge rst_n) begin
         if (!rst_n) begin
             skip_active <= 1'b0;
             skip_anchor <= 1'b0;
-        end else if (skip & (skip_taken | ~skip_active)) begin
+        end else if (skip_opens) begin
             skip_active <= 1'b1;
             skip_anchor <= last_taken;
         end else if (skip_taken) begin
@@ -321,19 +344,19 @@ module reg_buffer (
         end
     end
 
-    always @(posedge clk) begin
-        if (skip & (skip_taken | ~skip_active)) begin
+    always @(posedge clk_context) begin
+        if (skip_opens) begin
             skip_sfn <= strobe_sfn;
             skip_subframe <= strobe_subframe;
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk_context or negedge rst_n) begin
         if (!rst_n) begin
             skip_count <= 16'd0;
-        end else if (skip & (skip_taken | ~skip_active)) begin
+        end else if (skip_opens) begin
             skip_count <= 16'd1;
-        end else if (skip & ~&skip_count) begin
+        end else if (skip_seen & ~&skip_count) begin
             skip_count <= skip_count + 16'd1;
         end
     end
@@ -364,15 +387,13 @@ module reg_buffer (
         end
     end
 
-    always @(posedge clk) begin
-        if (strobe) begin
-            event_sfn <= strobe_sfn;
-            event_subframe <= strobe_subframe;
-            pbch_frame_cell_id <= cfg_cell_id;
-        end
-    end
-
-    assign pbch_frame_sfn = event_sfn;
+    // The strobe register holds the SFN and subframe until the next strobe,
+    // and the PBCH combiner takes its cell ID in the cycle that the contexts
+    // copy it.
+    assign event_sfn = strobe_sfn;
+    assign event_subframe = strobe_subframe;
+    assign pbch_frame_sfn = strobe_sfn;
+    assign pbch_frame_cell_id = cfg_cell_id;
     assign status_bank0 = state0;
     assign status_bank1 = state1;
 
@@ -406,7 +427,8 @@ module reg_buffer (
     assign rb3_wmask = {64{1'b1}};
 
     // Capture each DOUT in its own flops with no logic in front, because
-    // the macro's clock-to-out leaves no time for a multiplexer.
+    // the macro's clock-to-out leaves no time for a multiplexer. The capture
+    // flops run on the dematcher's gated clock, as it is their only reader.
     wire [3:0] read = {
         searching[1] & rb_enable & ~rb_write & rb_addr[9],
         searching[1] & rb_enable & ~rb_write & ~rb_addr[9],
@@ -421,7 +443,7 @@ module reg_buffer (
     reg [63:0] captured2;
     reg [63:0] captured3;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk_capture or negedge rst_n) begin
         if (!rst_n) begin
             capture <= 4'd0;
             read_select <= 2'd0;
@@ -433,7 +455,7 @@ module reg_buffer (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk_capture) begin
         if (capture[0]) begin
             captured0 <= rb0_rdata;
         end

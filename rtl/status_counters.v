@@ -3,6 +3,7 @@
 module status_counters (
     input  wire        clk,
     input  wire        rst_n,
+    output wire        busy,
 
     // register domain handshake
     input  wire        config_block,
@@ -108,5 +109,8 @@ module status_counters (
             pending <= pending | events;
         end
     end
+
+    // keep the clock until every held event is offered
+    assign busy = |pending;
 
 endmodule

@@ -106,6 +106,7 @@ module vistula_pdcch (
     wire clk_viterbi;
     wire clk_control;
     wire clk_mch;
+    wire clk_status;
 
     wire [CONFIG_WIDTH-1:0] config_reg;
     wire [CONFIG_WIDTH-1:0] config_core;
@@ -125,6 +126,8 @@ module vistula_pdcch (
     wire pb_cmd_valid;
     wire dm_cmd_valid;
     wire vd_cmd_valid;
+    wire event_strobe;
+    wire status_busy;
 
     clock_reset #(
         .CONFIG_WIDTH(CONFIG_WIDTH)
@@ -169,13 +172,16 @@ module vistula_pdcch (
         .fifo_not_empty(fifo_not_empty),
         .mtch_tvalid(mtch_tvalid),
         .fifo_reset(fifo_reset),
+        .event_strobe(event_strobe),
+        .status_busy(status_busy),
         .clk_ingress(clk_ingress),
         .clk_pcfich(clk_pcfich),
         .clk_pbch(clk_pbch),
         .clk_dematch(clk_dematch),
         .clk_viterbi(clk_viterbi),
         .clk_control(clk_control),
-        .clk_mch(clk_mch)
+        .clk_mch(clk_mch),
+        .clk_status(clk_status)
     );
 
     // register port
@@ -372,7 +378,6 @@ module vistula_pdcch (
     wire         pbch_frame_start;
     wire [9:0]   pbch_frame_sfn;
     wire [8:0]   pbch_frame_cell_id;
-    wire         event_strobe;
     wire [9:0]   event_sfn;
     wire [3:0]   event_subframe;
     wire         event_skipped;
@@ -420,6 +425,8 @@ module vistula_pdcch (
 
     reg_buffer u_reg_buffer (
         .clk(clk_core),
+        .clk_context(clk_status),
+        .clk_capture(clk_dematch),
         .rst_n(core_rst_n),
         .strobe(strobe),
         .strobe_sfn(strobe_sfn),
@@ -929,6 +936,7 @@ module vistula_pdcch (
         .tdec_first(tdec_first),
         .tdec_last(tdec_last),
         .clk_core(clk_core),
+        .clk_read(clk_mch),
         .rd_rst_n(fifo_read_rst_n),
         .rd_valid(fifo_valid),
         .rd_ready(fifo_ready),
@@ -965,7 +973,7 @@ module vistula_pdcch (
     wire event_mcch;
 
     mcch_tracker u_mcch_tracker (
-        .clk(clk_core),
+        .clk(clk_status),
         .rst_n(core_rst_n),
         .mcch_config(cfg_mcch),
         .strobe(event_strobe),
@@ -979,8 +987,9 @@ module vistula_pdcch (
 
     // counters and interrupt events
     status_counters u_status_counters (
-        .clk(clk_core),
+        .clk(clk_status),
         .rst_n(core_rst_n),
+        .busy(status_busy),
         .config_block(config_block),
         .irq_ack(irq_ack),
         .event_summary(event_summary),
