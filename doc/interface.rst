@@ -41,7 +41,7 @@ What a reset of one domain alone does:
    * - ``rst_core_n``
      - Both REG banks become empty and their contexts are lost. The DCI queue is emptied and ``dci_valid`` falls, even in the middle of a message. The stored PBCH frames are marked invalid. The MCH FIFO is emptied on both sides, and ``tdec_ready`` falls when the core reset takes effect and stays low until both clk_core and clk_tdec sides are out of reset. The MCH parser drops the transport block in progress. After the release, REG link beats are accepted and dropped until the first strobe, and the first beat on the MTCH stream is an abort beat (see MTCH stream). The counters are cleared. Registers keep their values, and interrupt status bits that were set stay set.
    * - ``rst_reg_n``
-     - Every register returns to its reset value, the interrupt status is cleared and ``csr_irq`` falls. A transfer in progress on the register port is lost. The core keeps working. A strobe that arrives while the register domain is in reset, or in the two clk_core cycles after the core has seen its release, takes the reset values of the configuration, and so does every later strobe until software writes the registers again. Events that the core raises in that time are kept and reported after the release.
+     - Every register returns to its reset value, the interrupt status is cleared and ``csr_irq`` falls. A transfer in progress on the register port is lost. The core keeps working. A strobe that arrives while the register domain is in reset, or in the first clk_core cycle after the core has seen its release, takes the reset values of the configuration, and so does every later strobe until software writes the registers again. Events that the core raises in that time are kept and reported after the release.
    * - ``rst_tdec_n``
      - The MCH FIFO is emptied on both sides and ``tdec_ready`` stays low until both sides are out of reset. The parser drops the transport block in progress. If an SDU was open on the MTCH stream, it is ended with an abort beat. PDCCH and PBCH work is not affected.
 
@@ -109,7 +109,7 @@ At a strobe:
 
 1. If a bank is still filling (its subframe had no ``demap_last``), it is closed with no control region and queued for its summary behind any bank already waiting.
 2. If CTRL.pdcch_enable is 0, no bank is taken and the subframe gets no summary.
-3. Otherwise the subframe takes an empty bank: the one other than the bank taken by the last strobe that took one, else that bank. Bank 0 is taken first after a core reset. The bank's context takes the SFN, the subframe number and a copy of the search configuration (CELL, REG_COUNT, DCI_SIZE, SEARCH, C_RNTI, RNTI0 to RNTI3, and in the final revision SC_RNTI, SCMCCH and the G-RNTI table). A register write therefore takes effect from the next strobe.
+3. Otherwise the subframe takes an empty bank: the one other than the bank taken by the last strobe that took one, else that bank. Bank 0 is taken first after a core reset. The bank's context takes the SFN, the subframe number and a copy of the search configuration (CELL, REG_COUNT, DCI_SIZE, SEARCH, C_RNTI, RNTI0 to RNTI3, and in the final revision SC_RNTI, SCMCCH and the G-RNTI table). The copy takes the configuration as it stands two clk_core cycles after the strobe, so a register write takes effect from the next strobe.
 4. If no bank is empty, the subframe is skipped. Its beats are accepted and dropped, and it is added to the skip record (below).
 5. In subframe 0, with CTRL.pbch_enable set, the PBCH store slot SFN mod 4 is marked invalid and takes this frame's PBCH beats until the frame's last beat or the next strobe. The cell ID for PBCH is the one that this strobe copies.
 
@@ -479,7 +479,7 @@ Requests that meet
 Wake latency
 ------------
 
-The REG ingress, the MCH parser and the decoding units are clock-gated when idle. ``sf_strobe`` and ``demap_valid`` wake the ingress, and a beat in the MCH FIFO wakes the parser. From an idle block, ``demap_ready`` rises at most 4 clk_core cycles after ``demap_valid`` rises, and a strobe is never lost. The output units keep their clock while their valid is high.
+The REG ingress, the MCH parser and the decoding units are clock-gated when idle, and so are the subframe contexts, the counters and the interrupt events. ``sf_strobe`` and ``demap_valid`` wake the ingress, and a beat in the MCH FIFO wakes the parser. These gates add no latency to the counters, STATUS or the interrupt status. From an idle block, ``demap_ready`` rises at most 4 clk_core cycles after ``demap_valid`` rises, and a strobe is never lost. The output units keep their clock while their valid is high.
 
 Throughput
 ----------

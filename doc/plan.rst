@@ -26,6 +26,7 @@ The base revision's RTL is frozen at commit 427ddd6, after the bench, coverage a
 Changes after the freeze:
 
 - d37e6dd: the PCFICH c_init is registered and the Gold sequence loaded a cycle later, with all 32 scrambling bits read at once from the generator's state. Reason: run R06, whose worst placed path (-3.33 ns in the final revision) ran through the c_init multiply and the 1600-step jump. Both revisions share the unit; the bench, coverage and mutants were run again on both, and both were laid out anew from this RTL (runs R08 and R09).
+- e9fc334, 5fe5cb6: an eighth root gate (``status``) carries the contexts and skip record of reg_buffer, mcch_tracker and status_counters, the REG SRAM capture flops move to the ``dematch`` gate and the read side of mch_fifo to the ``mch`` gate, and the register views of csr_regs and the MCH FIFO pointers load only when their value changes. Reason: run R12, whose idle run spent 35.8% of the workload's standard-cell power (5.886 mW against 16.443 mW, final revision) against the limit of 15%. Most of it is the clk_core tree that runs on every edge, built to balance the registers and fine gates on the free-running branch against the gated ones, and 0.833 mW of registers clocked on every edge, 103 of them the register views. In the synthesized netlist of either revision the free-running clk_core sinks fall from 77 flops and 17 fine gates to 54 flops and one fine gate. The bench and coverage were run again on both revisions. The mutants and a new layout of either revision are still to be run.
 
 Units
 -----
@@ -42,7 +43,7 @@ Each unit is one module under rtl/. SRAMs, clock gates and synchronizers are rea
      - core, gate ``ingress``
      - Accepts demapper beats, sends PDCCH beats to the bank being filled, PCFICH beats to the correlator and PBCH beats to the PBCH store
    * - reg_buffer
-     - core, free-running
+     - core: bank states free-running, contexts and skip record on gate ``status``, SRAM capture flops on gate ``dematch``
      - Bank states, subframe contexts and the skip record, and the ports of the four REG SRAMs with their capture flops
    * - pcfich_correlator
      - core, gate ``pcfich``
@@ -72,19 +73,19 @@ Each unit is one module under rtl/. SRAMs, clock gates and synchronizers are rea
      - core, gate ``control``
      - Message queue and the DCI link
    * - mch_fifo
-     - tdec to core
+     - tdec to core: read side on gate ``mch``, its synchronizers free-running
      - Asynchronous FIFO with Gray pointers for the turbo-decoder link
    * - mch_parser
      - core, gate ``mch``
      - Descriptor, MAC subheaders, SDUs and abort beats onto the MTCH stream
    * - mcch_tracker
-     - core
+     - core, gate ``status``
      - MCCH occasion of a strobe and of a transport block's descriptor
    * - scmcch_timer (final)
-     - core
+     - none, combinational
      - SC-MCCH occasion of a strobe
    * - status_counters
-     - core, free-running
+     - core, gate ``status``
      - Counters and held interrupt events for the register domain
    * - csr_axil, csr_regs
      - reg
@@ -153,7 +154,7 @@ The Viterbi engine reads word (t + N_D) mod 32 of its half at trellis step t, ta
 Unit interfaces
 ---------------
 
-All signals are in the clk_core domain unless stated. A command is a valid/ready handshake. The target's root-gate enable includes the command's valid, and its ready is low whenever its busy output is low. Done and result pulses go only to the search scheduler, whose busy output is high while any of its commands is outstanding, so its clock runs when they arrive. reg_buffer and status_counters are on the free-running clock and take pulses from any unit.
+All signals are in the clk_core domain unless stated. A command is a valid/ready handshake. The target's root-gate enable includes the command's valid, and its ready is low whenever its busy output is low. Done and result pulses go only to the search scheduler, whose busy output is high while any of its commands is outstanding, so its clock runs when they arrive. The bank states of reg_buffer are on the free-running clock and take pulses from any unit. The rest of reg_buffer's bookkeeping and status_counters sit behind the gate ``status``, whose enable follows the enable flop and busy output of every unit that sends them pulses.
 
 .. list-table:: reg_buffer to the search scheduler and the decoder
    :header-rows: 1
@@ -243,11 +244,11 @@ All signals are in the clk_core domain unless stated. A command is a valid/ready
    * - Signal
      - Meaning
    * - ``mcch_query_sfn[9:0]``, ``mcch_query_subframe[3:0]``, ``mcch_query_occasion``
-     - the parser asks the tracker whether a descriptor's subframe is an MCCH occasion
+     - the parser asks the tracker whether a descriptor's subframe is an MCCH occasion (combinational, so the tracker's clock is not needed)
    * - ``mch_passed``, ``mch_drop_crc``, ``mch_drop_format`` (pulses)
      - to status_counters
    * - ``fifo_not_empty``
-     - wake for the parser gate, from the free-running read side of the FIFO
+     - wake for the parser gate: a beat is offered, or the synchronized write pointer differs from the read pointer
 
 Sizing parameter and cycle budget
 ---------------------------------
@@ -309,7 +310,7 @@ The modes are ``func`` and ``shift``. In shift all three clocks run at 40 ns fro
 Clock gating
 ------------
 
-Each root gate sits beside the clk_core root. Its enable is a flop on the free-running branch, set from the OR below and passed to the gate one cycle later.
+Each root gate sits beside the clk_core root. Its enable is a flop on the free-running branch, set from the OR of the terms below and reset to 1, so every gate is open while the core is in reset. The enable flop falls one clk_core cycle after the last of its terms falls, and the gate closes on the next edge. A term that rises likewise opens the gate for the second edge after it, so a gated unit sees an event one edge later than a free-running flop would, and every term must come a cycle ahead of the event that the gated flops take.
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +328,7 @@ Each root gate sits beside the clk_core root. Its enable is a flop on the free-r
      - pbch_combiner
      - its busy, ingress busy, ``pb_cmd_valid``
    * - dematch
-     - candidate_dematcher
+     - candidate_dematcher, the REG SRAM capture flops of reg_buffer
      - its busy, ``dm_cmd_valid``
    * - viterbi
      - viterbi_engine, crc_rnti_match, grnti_match
@@ -336,10 +337,33 @@ Each root gate sits beside the clk_core root. Its enable is a flop on the free-r
      - search_scheduler, dci_output
      - scheduler busy, ``head_valid``, ``pb_frame_ready``, ``dci_valid``
    * - mch
-     - mch_parser
+     - mch_parser, the read side of mch_fifo
      - its busy, ``fifo_not_empty``, ``mtch_tvalid``, FIFO reset
+   * - status
+     - reg_buffer contexts and skip record, mcch_tracker, status_counters
+     - the strobe wake register, ``event_strobe``, scheduler busy, the control enable flop, parser busy, the mch enable flop, held interrupt events, ``config_block``
 
-Inputs that wake a unit (``sf_strobe``, ``demap_valid``) are captured first in free-running port registers on balanced leaves, and only these feed the enable flops. Enable registers elsewhere get fine clock gates in synthesis. At least 85% of flops must sit behind a gate, and the idle standard-cell power must be at most 15% of the workload's.
+The capture flops are read only by the dematcher, which issues each REG read while it is busy and takes the data two cycles later, so its gate covers them. The read pointer, empty flag and read data path of mch_fifo are read only by the parser. The FIFO wakes the parser from the synchronized write pointer, which stays free-running, compared with the read pointer, so the parser's first edge with a beat comes as before.
+
+The status terms cover every event that its units take:
+
+- the strobe, through the wake register. Because the gate opens one cycle after the strobe register, reg_buffer registers its strobe decisions (the take of a bank, a skip, the strobe itself) on the free-running branch, and the contexts, the skip record and mcch_tracker take them on the next gated edge, which ``event_strobe`` keeps open for the MCCH occasion pulse. The configuration is therefore copied two cycles after ``sf_strobe``, one cycle after the bank states change. In the cycle between, the correlator reads the new bank's subframe and cell ID from the strobe register and the configuration view, which the copy then takes, and the PBCH combiner takes the same cell ID.
+- pulses from the search scheduler (summary, DCI, MIB, ``skip_taken``) and from the parser (passed and dropped blocks). These units' pulses come from flops that their own gate clocked or from a state that their busy output holds, so their enable flop and busy cover the cycle before each pulse.
+- interrupt events held in status_counters until the register domain takes them, and ``config_block``, while the register domain resets.
+
+``search_start``, ``search_release``, ``cfi_valid`` and the ingress outputs reach only the free-running bank states, and the dematcher's reads reach only the capture flops on its own gate, so they need no status term. The register domain reaches the core through the configuration view, which a context copies at a strobe, and through the interrupt acknowledge, which status_counters reads only while events are held.
+
+Only this stays on the free-running clk_core branch:
+
+- the wake port registers (``strobe``, ``demap_wake``) and the strobe's subframe and SFN capture, behind one fine gate,
+- the eight root enable flops,
+- the synchronizers: every reset_sync and sync_2ff, the crossing flops of clock_reset (``reg_seen``, ``reg_settled``, ``config_block``) and the write pointer and write-side synchronizers of mch_fifo,
+- the bank states of reg_buffer: bank state, closing, no-control and CFI flags, the newest and head bank, the fill generation, the PBCH frame start and open flags, and the registered strobe decisions (``context_load``, ``event_skipped``, ``event_strobe``),
+- the SRAM clock branches.
+
+In the synthesized netlist of either revision (commit 5fe5cb6) these are 54 flops and one fine gate, against 77 flops and 17 fine gates before.
+
+Inputs that wake a unit (``sf_strobe``, ``demap_valid``) are captured first in free-running port registers on balanced leaves, and only these feed the enable flops. Enable registers elsewhere get fine clock gates in synthesis. The register views of csr_regs load only when the core's value differs from them and the view is not held, and IRQ_STATUS only on an offered batch or a clearing write, so their clk_reg flops get fine gates without a change in what software reads. The MCH FIFO pointers load only on a push or a pop. At least 85% of flops must sit behind a gate, and the idle standard-cell power must be at most 15% of the workload's.
 
 The SRAM clock pins are driven about 0.7 ns ahead of the flops around them at the slow corner, because their data-in hold is 1.05 ns there. The SRAM enables are low when their units are idle. The project's clock check (``make check-clocks``) holds each SRAM clock pin to 0.7 ns ahead of those flops within 0.25 ns at the slow corner, and the clk_reg mean latency to within 0.1 ns of the clk_core mean at both corners. It reports the insertion delay and spread of every clock without a limit, because setup, hold and the port registers' skew are judged by sign-off.
 
