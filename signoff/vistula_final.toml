@@ -44,6 +44,13 @@ output_pct = [0.0, 25.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Root gate enables against their terms, in every run of the bench. This
+# bench reads the enable flops inside the design, which the main bench may not.
+[[extra_bench]]
+top = "vistula_gate_tb"
+files = ["tb/vistula_tb.sv", "tb/vistula_gate_tb.sv"]
+plusargs = ["+test=workload", "+test=idle", "+test=levels", "+test=pbch", "+test=mch", "+test=backpressure", "+test=skip", "+test=empty", "+test=reset_core", "+test=reset_reg", "+test=reset_tdec", "+test=irq"]
+
 [power]
 workload = "test=workload"
 
