@@ -7,10 +7,13 @@
 `define ROOT_GATE(NAME, TERMS) \
     logic NAME``_terms = 1'b0; \
     always @(posedge bench.clk_core) begin \
-        if (gates_judged && bench.dut.u_clock_reset.enable_``NAME !== NAME``_terms) begin \
-            bench.fail($sformatf("root gate %s: enable_%s is %b a cycle after its enable terms were %s", \
-                                 `"NAME`", `"NAME`", bench.dut.u_clock_reset.enable_``NAME, \
-                                 NAME``_terms ? "high" : "all low")); \
+        if (gates_judged && NAME``_terms && bench.dut.u_clock_reset.enable_``NAME !== 1'b1) begin \
+            bench.fail($sformatf("root gate %s: enable_%s is %b a cycle after an enable term was high", \
+                                 `"NAME`", `"NAME`", bench.dut.u_clock_reset.enable_``NAME)); \
+        end \
+        if (gates_judged && !NAME``_terms && bench.dut.u_clock_reset.enable_``NAME !== 1'b0) begin \
+            bench.fail($sformatf("root gate %s: enable_%s is %b a cycle after every enable term was low", \
+                                 `"NAME`", `"NAME`", bench.dut.u_clock_reset.enable_``NAME)); \
         end \
         NAME``_terms <= |(TERMS); \
     end
