@@ -1,57 +1,109 @@
-// Root clock gate enable checks
+// Root clock gate checks
 
 `timescale 1ns/1ps
 
-// Check one root gate: its enable flop must equal the OR of its terms one
-// clk_core cycle earlier, low after idle terms and high after a busy one.
-`define ROOT_GATE(NAME, TERMS) \
-    logic NAME``_terms = 1'b0; \
-    always @(posedge bench.clk_core) begin \
-        if (gates_judged && NAME``_terms && bench.dut.u_clock_reset.enable_``NAME !== 1'b1) begin \
-            bench.fail($sformatf("root gate %s: enable_%s is %b a cycle after an enable term was high", \
-                                 `"NAME`", `"NAME`", bench.dut.u_clock_reset.enable_``NAME)); \
-        end \
-        if (gates_judged && !NAME``_terms && bench.dut.u_clock_reset.enable_``NAME !== 1'b0) begin \
-            bench.fail($sformatf("root gate %s: enable_%s is %b a cycle after every enable term was low", \
-                                 `"NAME`", `"NAME`", bench.dut.u_clock_reset.enable_``NAME)); \
-        end \
-        NAME``_terms <= |(TERMS); \
-    end
-
 module vistula_gate_tb;
+
+    localparam QUIET_CYCLES = 64;
 
     vistula_tb bench ();
 
-    // clk_core edges since the core reset left, up to 3
-    int core_live = 0;
+    // clk_core cycles without port traffic or a reset, up to QUIET_CYCLES
+    int quiet = 0;
+    bit block_idle = 1'b0;
 
-    always @(posedge bench.clk_core or negedge bench.dut.u_clock_reset.core_rst_n) begin
-        if (!bench.dut.u_clock_reset.core_rst_n) begin
-            core_live <= 0;
-        end else if (core_live < 3) begin
-            core_live <= core_live + 1;
+    always @(posedge bench.clk_core) begin
+        if (bench.sf_strobe || bench.demap_valid || bench.tdec_valid || bench.dci_valid || bench.mtch_tvalid
+            || !bench.rst_core_n || !bench.rst_reg_n || !bench.rst_tdec_n) begin
+            quiet <= 0;
+        end else if (quiet < QUIET_CYCLES) begin
+            quiet <= quiet + 1;
+        end
+        if (!block_idle && bench.started && delivered() && quiet == QUIET_CYCLES) begin
+            $display("cycle %0d: block idle, every root gate must be closed", bench.cycle);
+        end
+        block_idle <= bench.started && delivered() && quiet == QUIET_CYCLES;
+    end
+
+    // Tell whether every stimulus has been sent and every expected output has arrived
+    function automatic bit delivered();
+        return bench.demap_sent == bench.demap_count && bench.tdec_sent == bench.tdec_count
+            && bench.strobe_sent == bench.strobe_count && bench.core_pulses + bench.reg_pulses + bench.tdec_pulses == 0
+            && bench.dci_expected >= bench.dci_required_end && !bench.dci_header_taken
+            && bench.mtch_expected >= bench.mtch_required_end;
+    endfunction
+
+endmodule
+
+// Check that a root gate is closed once the block has done all its work
+module root_gate_idle_check (
+    input logic clk,
+    input logic enable,
+    input logic test_enable
+);
+
+    always @(posedge clk) begin
+        if (vistula_gate_tb.block_idle && test_enable === 1'b0 && enable !== 1'b0) begin
+            vistula_gate_tb.bench.fail($sformatf("root gate %m: enable is %b with every output delivered and the ports quiet for %0d cycles",
+                                                 enable, vistula_gate_tb.QUIET_CYCLES));
         end
     end
 
-    // Judge the enables once the wake registers have left reset, and only with scan_en low.
-    wire gates_judged = core_live == 3 && bench.dut.scan_en === 1'b0;
+endmodule
 
-    // wake registers of the strobe and the REG link
-    logic strobe_wake = 1'b0;
-    logic demap_wake = 1'b0;
+// Check that a root gate enable is the OR of its terms, up to eight, one
+// clk_core cycle earlier
+module root_gate_check #(
+    parameter string NAME = ""
+) (
+    input logic       clk,
+    input logic       rst_n,
+    input logic       test_enable,
+    input logic       enable,
+    input logic [7:0] terms
+);
 
-    always @(posedge bench.clk_core) begin
-        strobe_wake <= bench.sf_strobe;
-        demap_wake <= bench.demap_valid;
+    int   live = 0;
+    logic terms_high = 1'b0;
+
+    // Judge from the second cycle after the reset leaves, when the enable flop
+    // and the wake registers have both loaded.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            live <= 0;
+        end else if (live < 2) begin
+            live <= live + 1;
+        end
     end
 
-    // root gates and their enable terms
-    `ROOT_GATE(ingress, bench.dut.ingress_busy | demap_wake | strobe_wake)
-    `ROOT_GATE(pcfich, bench.dut.pcfich_busy | bench.dut.ingress_busy)
-    `ROOT_GATE(pbch, bench.dut.pbch_busy | bench.dut.ingress_busy | bench.dut.pb_cmd_valid)
-    `ROOT_GATE(dematch, bench.dut.dematch_busy | bench.dut.dm_cmd_valid)
-    `ROOT_GATE(viterbi, bench.dut.viterbi_busy | bench.dut.accept_busy | bench.dut.vd_cmd_valid)
-    `ROOT_GATE(control, bench.dut.scheduler_busy | bench.dut.head_valid | bench.dut.pb_frame_ready | bench.dut.dci_valid)
-    `ROOT_GATE(mch, bench.dut.parser_busy | bench.dut.fifo_not_empty | bench.dut.mtch_tvalid | bench.dut.fifo_reset)
+    always @(posedge clk) begin
+        if (live == 2 && test_enable === 1'b0) begin
+            if (terms_high && enable !== 1'b1) begin
+                vistula_gate_tb.bench.fail($sformatf("root gate %s: enable_%s is %b a cycle after an enable term was high",
+                                                     NAME, NAME, enable));
+            end
+            if (!terms_high && enable !== 1'b0) begin
+                vistula_gate_tb.bench.fail($sformatf("root gate %s: enable_%s is %b a cycle after every enable term was low",
+                                                     NAME, NAME, enable));
+            end
+        end
+        terms_high <= |terms;
+    end
 
 endmodule
+
+// Every root gate cell, also in a flattened netlist
+bind sg13g2_slgcp_1 root_gate_idle_check idle_check (.clk(CLK), .enable(GATE), .test_enable(SCE));
+
+// root gates and their enable terms, where the design keeps its hierarchy
+`define ROOT_GATE(GATE, TERMS) \
+    bind clock_reset root_gate_check #(.NAME(`"GATE`")) check_``GATE \
+        (.clk(clk_core), .rst_n(core_rst_n), .test_enable(scan_en), .enable(enable_``GATE), .terms(TERMS));
+
+`ROOT_GATE(ingress, {ingress_busy, demap_wake, strobe})
+`ROOT_GATE(pcfich, {pcfich_busy, ingress_busy})
+`ROOT_GATE(pbch, {pbch_busy, ingress_busy, pb_cmd_valid})
+`ROOT_GATE(dematch, {dematch_busy, dm_cmd_valid})
+`ROOT_GATE(viterbi, {viterbi_busy, accept_busy, vd_cmd_valid})
+`ROOT_GATE(control, {scheduler_busy, head_valid, pb_frame_ready, dci_valid})
+`ROOT_GATE(mch, {parser_busy, fifo_not_empty, mtch_tvalid, fifo_reset})
