@@ -817,6 +817,30 @@ def irq(final=False):
         time = b.write(time, name, value, strobe=strobe)
         time = b.read(time, name)
     time = b.read(time, 'IRQ_ENABLE')
+
+    # Write one lane of each register that the next strobe copies. The lanes
+    # left out carry other bits, so that the old value, the written word and
+    # the merged value each give another search.
+    time = setup(b, time + 200, counts=(75, 225, 375), sizes=(28, 15, 28, 40), c_rnti=0x0ABC, mcch=mcch)
+    merged = [('CELL', 0xFFFF01FF, 0b0010), ('REG_COUNT_A', 0xFFF5FFFF, 0b0100), ('DCI_SIZE', 0x7F207F7F, 0b0100),
+              ('C_RNTI', 0xFFFF34FF, 0b0010), ('RNTI2', 0xFF01FFFF, 0b0100)]
+    if final:
+        time = b.configure(time, SC_RNTI=(1 << 16) | 0x0FFB, GRNTI3=(1 << 16) | 0x0F03)
+        merged += [('SC_RNTI', 0xFFFF0AFF, 0b0010), ('GRNTI3', 0xFFFFFF13, 0b0001)]
+    for name, value, strobe in merged:
+        time = b.write(time, name, value, strobe=strobe)
+        time = b.read(time, name)
+
+    # CELL 393, 27 CCEs at CFI 2, ue0 of 32 bits, C-RNTI 0x34BC and RNTI2 0x0050 in the common space
+    time += 1000
+    b.strobe(time, 41, 3)
+    wishes = [(0, 0, 4, 0x0050), (1, 0, 1, 0x34BC), (1, 1, 2, 0x34BC)]
+    if final:
+        wishes += [(1, 0, 1, 0x0AFB), (1, 0, 4, 0x0F13)]
+    dcis = place(b, 41, 3, 2, wishes)
+    b.region(time, 41, 3, 2, dcis)
+    time += SPACING
+    time = b.read(time, 'CNT_DCI')
     if not final:
         return b, b.finish(time + 200)
 
