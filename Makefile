@@ -167,7 +167,7 @@ ci:
 # Each -bad target shows its check failing on a broken copy in build/checks.
 CHECKS := build/checks/$(REV)
 
-.PHONY: check-xprop check-xprop-bad check-gating check-gating-bad check-scan check-scan-bad check-idle-power check-idle-power-bad check-clocks check-clocks-bad
+.PHONY: check-xprop check-xprop-bad check-gating check-gating-bad check-scan check-scan-bad check-idle-power check-idle-power-bad check-clocks check-clocks-bad check-bench-bad
 
 check-xprop:
 	tclsh checks/xprop.tcl $(DESIGN_JSON) $(CHECKS)/xprop
@@ -236,6 +236,35 @@ check-clocks-bad: finish
 	    echo "check-clocks-bad: the check failed on u_rb0, as it must"; \
 	else \
 	    echo "check-clocks-bad: the check failed, but not on u_rb0"; exit 1; \
+	fi
+
+# Stick the vd_cmd_valid term of the Viterbi gate's enable at 1, then force the
+# core's C-RNTI to its old value from just before the strobe that follows the
+# base irq run's partial writes
+check-bench-bad:
+	rm -rf $(CHECKS)/gate_bad $(CHECKS)/merge_bad
+	for copy in gate_bad merge_bad; do \
+	    mkdir -p $(CHECKS)/$$copy && cp -r designs rtl tb tests signoff $(CHECKS)/$$copy/ || exit 1; \
+	done
+	sed -i 's/\(enable_viterbi <= viterbi_busy | accept_busy | \)vd_cmd_valid;/\11'"'"'b1;/' $(CHECKS)/gate_bad/rtl/clock_reset.v
+	sed -i 's/^endmodule/    initial begin\n        wait (cycle >= 185000);\n        force dut.cfg_c_rnti = 16'"'"'h0ABC;\n    end\nendmodule/' \
+	    $(CHECKS)/merge_bad/tb/vistula_tb.sv
+	@if cmp -s rtl/clock_reset.v $(CHECKS)/gate_bad/rtl/clock_reset.v; then \
+	    echo "check-bench-bad: the Viterbi gate's enable was not found in rtl/clock_reset.v"; exit 1; \
+	fi
+	@if $(CHECKS)/gate_bad/tb/run_local.sh base idle 2>&1 | tee $(CHECKS)/gate_bad/check.log; then \
+	    echo "check-bench-bad: the bench passed a Viterbi gate that never closes"; exit 1; \
+	elif grep -q "vistula_gate_tb:idle .*FAIL .*root gate viterbi: enable_viterbi is 1" $(CHECKS)/gate_bad/check.log; then \
+	    echo "check-bench-bad: the gate bench failed on the Viterbi gate, as it must"; \
+	else \
+	    echo "check-bench-bad: the bench failed, but not on the Viterbi gate"; exit 1; \
+	fi
+	@if $(CHECKS)/merge_bad/tb/run_local.sh base irq 2>&1 | tee $(CHECKS)/merge_bad/check.log; then \
+	    echo "check-bench-bad: the bench passed a core that kept the old C-RNTI"; exit 1; \
+	elif grep -q "^irq .*FAIL .*expected 10a4e1a4800034bc" $(CHECKS)/merge_bad/check.log; then \
+	    echo "check-bench-bad: the irq run failed on the DCI of the merged C-RNTI, as it must"; \
+	else \
+	    echo "check-bench-bad: the irq run failed, but not on the DCI of the merged C-RNTI"; exit 1; \
 	fi
 
 check-scan: finish
