@@ -1,7 +1,7 @@
 Verification
 ============
 
-The block is checked at its ports by one self-checking testbench (tb/vistula_tb.sv) against the expected outputs of the reference model (model/). The model is written from doc/interface.rst and is bit-exact for every port. It writes one folder of test inputs and expected outputs for each bench run into tests/cases/, and the bench reads them at run time. You regenerate them with ``python3 model/make_cases.py``, and you check the decoder part of the model against its own transmitter with ``python3 model/check_model.py``.
+The block is checked at its ports by one self-checking testbench (tb/vistula_tb.sv) against the expected outputs of the reference model (model/). A second top (tb/vistula_gate_tb.sv) runs the same bench and cases with checks on the root clock gates added (see Root clock gates). The model is written from doc/interface.rst and is bit-exact for every port. It writes one folder of test inputs and expected outputs for each bench run into tests/cases/, and the bench reads them at run time. You regenerate them with ``python3 model/make_cases.py``, and you check the decoder part of the model against its own transmitter with ``python3 model/check_model.py``.
 
 Case files
 ----------
@@ -60,6 +60,28 @@ The generator also refuses stimulus that the interface leaves undefined or that 
 
 The bench checks the outputs of the clk_core and clk_reg domains from 8 clk_core cycles after their reset port falls until 2 edges of their own clock after it rises, and ``tdec_ready`` over the same span of a core reset. Until the reset has taken effect, the bench still takes the beats that transfer.
 
+
+Root clock gates
+----------------
+
+Clock gating changes no port, so the sign-off bench, which must not look inside the design, can't see a gate that stays open. The gate bench binds two checks into the design instead, and runs every case of the main bench with them. Sign-off runs it as an extra bench, which counts for coverage and mutants but not at a release. You run both benches with ``tb/run_local.sh base`` or ``final``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bound into
+     - Fails when
+   * - enable against terms
+     - ``clock_reset``, one line per gate with its terms from the plan's clock gating table
+     - ``enable_<gate>`` is high a cycle after all its terms were low, or low a cycle after one was high, from the second cycle after the core reset leaves and with ``scan_en`` low
+   * - closed when idle
+     - every ``sg13g2_slgcp_1`` cell
+     - its GATE pin is high with ``SCE`` low, every stimulus sent, every expected output received, and no port traffic or reset for 64 clk_core cycles
+
+The mutant check simulates a flattened netlist that keeps only the instances of macros and gate cells, so there only the idle check applies, and the bind into ``clock_reset`` finds no module and is left out. The idle check judges only the end of each run, after the last expected output. A gate that opens too late or closes too early is therefore caught only where the hierarchy stands (bench runs on the RTL), or where it changes a port.
+
+``make check-bench-bad`` shows both benches failing on bad inputs in copies under build/checks. With the ``vd_cmd_valid`` term of the Viterbi gate's enable stuck at 1, the gate bench's idle run fails at cycle 4 with "root gate viterbi: enable_viterbi is 1 a cycle after every enable term was low". With the bind into ``clock_reset`` left out, every run of the gate bench fails at its end on the idle check of ``u_gate_viterbi``. With that term stuck at 0, the workload run fails at cycle 4,139 on "enable_viterbi is 0 a cycle after an enable term was high".
 
 Known gaps
 ----------
@@ -120,6 +142,64 @@ Writes with a partial ``csr_wstrb`` are driven in the irq run of both revisions,
 
 Every read matches the model in both revisions, and no miss is open. The first SCMCCH write leaves byte 0 out while period bit 2 is set, which is the write that the byte-mask mutant of that bit gets wrong. The mutant runs below were made with these writes in place.
 
-What the core takes from a partially written register at a strobe is not checked, because no strobe follows the partial writes in the base revision and the final revision writes the whole configuration again before its next strobe. Partial writes to read-only registers and to addresses with no register are not driven.
+The irq run then writes the whole configuration again, writes one lane of each register below and reads it back, and a strobe 1,000 cycles later (SFN 41, subframe 3) takes the merged values. The lanes left out of each write carry other bits, so the old value, the written word alone and the merged value each give a different search. The control region is built with the merged values, and its DCIs are found only if the core uses exactly those.
 
-The mutant check leaves three survivors in the base revision and three in the final one (mutant runs of ``make signoff`` at commit c4aef84, the same survivors as before the partial writes were added). None of them changes a port. One is a clock-gate enable (``vd_cmd_valid`` stuck at 1 in the Viterbi gate's enable), one is a state match that is equivalent from reset (the PBCH combiner's LOAD state), and one is the reset acknowledge, whose effect lies inside the stated 8-cycle window.
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Old value
+     - Data, ``csr_wstrb[3:0]``
+     - Merged value
+     - Revision
+   * - CELL
+     - 0x089
+     - 0xFFFF01FF, 0010
+     - 0x189 (N_ID 393)
+     - both
+   * - REG_COUNT_A
+     - 0x00E1004B
+     - 0xFFF5FFFF, 0100
+     - 0x00F5004B (245 REGs at CFI 2)
+     - both
+   * - DCI_SIZE
+     - 0x281C0F1C
+     - 0x7F207F7F, 0100
+     - 0x28200F1C (ue0 of 32 bits)
+     - both
+   * - C_RNTI
+     - 0x0ABC
+     - 0xFFFF34FF, 0010
+     - 0x34BC
+     - both
+   * - RNTI2
+     - 0x20050
+     - 0xFF01FFFF, 0100
+     - 0x10050 (common space)
+     - both
+   * - SC_RNTI
+     - 0x10FFB
+     - 0xFFFF0AFF, 0010
+     - 0x10AFB
+     - final
+   * - GRNTI3
+     - 0x10F03
+     - 0xFFFFFF13, 0001
+     - 0x10F13
+     - final
+
+The subframe's DCIs are messages 39 to 43 of the base irq run. In a copy of the base bench that forces the core's view from cycle 185,000, just before that strobe, the run fails on them and on nothing earlier:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Forced
+     - Fails with
+   * - ``cfg_c_rnti`` to 0x0ABC (old) or 0xFFFF (written word)
+     - DCI message 41 is a summary, expected the DCI of C-RNTI 0x34BC
+   * - ``cfg_cell_id`` to 0x089 (old) or 0x1FF (written word)
+     - DCI message 39 is a summary, expected the DCI of RNTI 0x0050
+
+``make check-bench-bad`` repeats the first of these. Partial writes to read-only registers and to addresses with no register are not driven.
+
+The mutant check leaves two survivors in each revision (``signoff run --only design,bench,mutants`` on each revision at the commit that added the irq run's writes before a strobe). Neither changes a port. One is a state match that is equivalent from reset (the PBCH combiner's LOAD state, mutant 94 in both revisions), and one is the reset acknowledge (``~config_block`` stuck at 0 in ``reg_request_n``, mutant 102 in the base revision and 101 in the final one), whose effect lies inside the stated 8-cycle window. The Viterbi gate's ``vd_cmd_valid`` term stuck at 1 (mutant 17 in the base revision, 16 in the final one) is caught by the gate bench's idle check in the mch run. Sign-off notes that the main bench alone catches 96.7% of the mutants drawn over all modules and 90.0% of those in control logic, which is what counts at a release, because the gate bench is an extra bench.
