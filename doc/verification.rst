@@ -202,4 +202,4 @@ The subframe's DCIs are messages 39 to 43 of the base irq run. In a copy of the 
 
 ``make check-bench-bad`` repeats the first of these. Partial writes to read-only registers and to addresses with no register are not driven.
 
-The mutant check leaves two survivors in each revision (``signoff run --only design,bench,mutants`` on each revision at the commit that added the irq run's writes before a strobe). Neither changes a port. One is a state match that is equivalent from reset (the PBCH combiner's LOAD state, mutant 94 in both revisions), and one is the reset acknowledge (``~config_block`` stuck at 0 in ``reg_request_n``, mutant 102 in the base revision and 101 in the final one), whose effect lies inside the stated 8-cycle window. The Viterbi gate's ``vd_cmd_valid`` term stuck at 1 (mutant 17 in the base revision, 16 in the final one) is caught by the gate bench's idle check in the mch run. Sign-off notes that the main bench alone catches 96.7% of the mutants drawn over all modules and 90.0% of those in control logic, which is what counts at a release, because the gate bench is an extra bench.
+The mutant check leaves two survivors in each revision (``signoff run --only design,bench,mutants`` on each revision at commit a4be74b). Neither changes a port. One is a state match that is equivalent from reset (the PBCH combiner's LOAD state, mutant 94 in both revisions), and one is the reset acknowledge (``~config_block`` stuck at 0 in ``reg_request_n``, mutant 102 in the base revision and 101 in the final one), whose effect lies inside the stated 8-cycle window. The Viterbi gate's ``vd_cmd_valid`` term stuck at 1 (mutant 17 in the base revision, 16 in the final one) is caught by the gate bench's idle check in the mch run. Sign-off notes that the main bench alone catches 96.7% of the mutants drawn over all modules and 90.0% of those in control logic, which is what counts at a release, because the gate bench is an extra bench.
