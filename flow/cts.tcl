@@ -23,7 +23,7 @@ proc row_at {x y} {
 
 # Place the root gates and their enable flops at the die centre
 # Each gate sits just east of the centre and its enable flop, with the inverter that a
-# set-type register needs on this kit, just west of it, one gate a row over seven rows.
+# set-type register needs on this kit, just west of it, one gate a row.
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]

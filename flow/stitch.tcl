@@ -23,7 +23,7 @@ proc clock_port {net} {
 }
 
 # Sort flops by domain
-# The seven root-gated clocks and the fine gates below them all come from clk_core.
+# The root-gated clocks and the fine gates below them all come from clk_core.
 set chain_plan {clk_core {0 1 2 3 4 5} clk_reg {6} clk_tdec {7}}
 set domains [dict create]
 foreach inst [$block getInsts] {
