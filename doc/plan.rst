@@ -9,15 +9,80 @@ Vistula-PDCCH is one flat hard block in IHP SG13G2 with top module ``vistula_pdc
    * - Revision
      - Design file
      - Sign-off configuration
-     - Cells (estimate)
+     - Logic cells, specification's estimate
+     - Logic cells, planned (run R14)
    * - base
      - designs/vistula_base.json
      - signoff/vistula_base.toml
      - 29,000
+     - 35,069
    * - final
      - designs/vistula_final.json
      - signoff/vistula_final.toml
      - 31,500
+     - 38,524
+
+Planned size
+------------
+
+The specification's estimate of 29,000 and 31,500 cells was made before the units were written and is low. The planned size is the synthesized count of run R14. Logic cells are mapped cells other than buffers and ties, with flops and clock gates among them, counted per module before flattening (build/REV/reports/synth_cells.rpt). Sign-off's ``synth_cells`` counts every cell of the flattened netlist, buffers and ties included (36,671 and 40,400 in R14), and the locked ``cells`` ceiling of 58,000 and 63,000 is set against that count at twice the estimate, because synthesis settings alone move it by half.
+
+.. list-table:: Logic cells by unit, run R14
+   :header-rows: 1
+
+   * - Unit
+     - Base
+     - Final
+   * - viterbi_engine with its 32 acs_unit (300 cells each)
+     - 11,232
+     - 11,280
+   * - candidate_dematcher with quad_position and one cb_writer
+     - 5,135
+     - 5,122
+   * - gold_sequence, three (dematcher, PBCH, PCFICH)
+     - 2,322
+     - 2,322
+   * - mch_parser
+     - 2,315
+     - 2,353
+   * - pbch_combiner with one cb_writer
+     - 2,878
+     - 2,816
+   * - search_scheduler
+     - 2,153
+     - 2,106
+   * - reg_buffer
+     - 1,913
+     - 2,805
+   * - mch_fifo
+     - 1,685
+     - 1,682
+   * - csr_regs and csr_axil
+     - 1,505
+     - 2,907
+   * - pcfich_correlator
+     - 1,342
+     - 1,342
+   * - crc_rnti_match, and grnti_match in the final revision
+     - 867
+     - 1,418
+   * - dci_output
+     - 611
+     - 611
+   * - clock_reset, synchronizers and clock gates
+     - 521
+     - 1,123
+   * - status_counters, mcch_tracker, scmcch_timer
+     - 466
+     - 513
+   * - reg_ingress
+     - 124
+     - 124
+   * - total
+     - 35,069
+     - 38,524
+
+The ACS array alone is 9,600 cells, a third of the estimate, and most of the base revision's excess of 6,069 cells over it. The rest is spread over the units, none of which holds more than the array. The final revision adds 3,455 cells (9.9%, against the specification's 8%): the G-RNTI table, its read multiplexer and views in csr_regs (+1,402), the per-subframe contexts of reg_buffer, which carry the table and the SC-RNTI (+892), the wider configuration view in clock_reset (+602) and grnti_match (641).
 
 There are no hardened partitions. Each revision is timed flat and carries the whole IR-drop budget of 3% per rail.
 
@@ -253,7 +318,7 @@ All signals are in the clk_core domain unless stated. A command is a valid/ready
 Sizing parameter and cycle budget
 ---------------------------------
 
-``N_ACS`` is a parameter of the top module, 64 or 32, passed to viterbi_engine and reported in the ID register. At 32 units the trellis is folded by two and a step takes two cycles. Trial synthesis sets it to the value whose cell count lies nearest 29,000 for the base revision.
+``N_ACS`` is a parameter of the top module, 64 or 32, passed to viterbi_engine and reported in the ID register. At 32 units the trellis is folded by two and a step takes two cycles. Trial synthesis set it to 32, the value whose cell count lay nearest the estimate of 29,000 for the base revision (runs R01 and R02).
 
 .. list-table::
    :header-rows: 1
