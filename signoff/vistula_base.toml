@@ -29,8 +29,9 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# The locked planned size is twice the specification's estimate, so the
-# synthesis bar is tightened back to 1.5 times the specification's figure.
+# The locked cell ceiling is twice the specification's estimate, because
+# synthesis settings alone move the count by half; this tighter bar holds
+# the synthesized count to 1.5 times the estimate.
 [limits]
 size_ratio = 0.75
 
