@@ -60,8 +60,8 @@ cts: place
 	    export STAGE=cts; $(STAGE_REPORTS); cat $(BUILD)/reports/cts_*_summary.rpt)
 
 route: cts
-	$(call stage,route,flow/setup.tcl flow/route.tcl constraints/func.sdc $(BUILD)/5_cts.odb,$(RUN_OPENROAD) flow/route.tcl)
-	$(call stage,route-report,flow/setup.tcl flow/report_stage.tcl constraints/func.sdc constraints/shift.sdc $(BUILD)/6_route.odb $(BUILD)/6_route.spef,\
+	$(call stage,route,flow/setup.tcl flow/route.tcl flow/extract.tcl constraints/func.sdc $(BUILD)/5_cts.odb,$(RUN_OPENROAD) flow/route.tcl)
+	$(call stage,route-report,flow/setup.tcl flow/report_stage.tcl constraints/func.sdc constraints/shift.sdc $(BUILD)/6_route.odb $(BUILD)/6_route_slow.spef $(BUILD)/6_route_fast.spef,\
 	    export STAGE=route; $(STAGE_REPORTS); cat $(BUILD)/reports/route_*_summary.rpt)
 
 # Repair the routed design at the sign-off corners and route the changes again, in five rounds

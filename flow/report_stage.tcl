@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 # Read parasitics before the constraints, so the port budgets see the final clock arrivals
 # The routed design takes its nominal extraction, the ECO's result the extraction of this corner
 # (maximum RC at the slow corner, minimum at the fast one), and the tree stage its placement estimate.
-set spef [dict get [list cts "" route $build/6_route.spef eco $build/6_eco_$corner.spef] $stage]
+set spef [dict get [list cts "" route $build/6_route_$corner.spef eco $build/6_eco_$corner.spef] $stage]
 if {$spef ne "" && [file exists $spef]} {
     read_spef $spef
     set parasitics "extracted ([file tail $spef])"

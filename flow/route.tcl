@@ -85,6 +85,20 @@ while {([worst_slack -max] < 0 || [worst_slack -min] < 0) && $round < 3} {
     puts $summary [slack_line "global route estimate after repair round $round"]
 }
 
+# Repair slew and capacitance on the global routes
+# Unit-drive cells on long nets read over their limits once extracted, which cost the routed
+# design a nanosecond against its estimate in run R08. The margins leave room for the estimate's
+# spread against extraction.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+route_without_overflow "global route after design repair" \
+    {global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt}
+estimate_parasitics -global_routing
+puts $summary [slack_line "global route estimate after design repair"]
+puts $summary [format "global route estimate: %d slew, %d capacitance violators" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+
 # Stop before detailed routing when setup is far off
 set setup_limit -0.15
 if {[worst_slack -max] < $setup_limit} {
@@ -155,14 +169,13 @@ write_db $build/6_route.odb
 puts "route: wrote $build/6_route.odb"
 
 # Extract parasitics once the database is written
-# Extraction drops the router's patches, so it comes after the database is saved.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/6_route.spef
-read_spef $build/6_route.spef
+# Extraction drops the router's patches, so it comes after the database is saved. Each corner
+# gets its RC scaled as sign-off scales it, so that this figure compares with the estimate above.
+source $flow_dir/extract.tcl
+extract_corners 6_route
 puts $summary [slack_line "extracted"]
 close $summary
-puts "route: wrote $build/6_route.spef"
+puts "route: wrote the SPEF of each corner"
 
 if {$markers > 0 || $antenna_nets > 0} {
     puts "route: WARNING routing left $markers markers and $antenna_nets antenna nets"
