@@ -107,3 +107,4 @@ bind sg13g2_slgcp_1 root_gate_idle_check idle_check (.clk(CLK), .enable(GATE), .
 `ROOT_GATE(viterbi, {viterbi_busy, accept_busy, vd_cmd_valid})
 `ROOT_GATE(control, {scheduler_busy, head_valid, pb_frame_ready, dci_valid})
 `ROOT_GATE(mch, {parser_busy, fifo_not_empty, mtch_tvalid, fifo_reset})
+`ROOT_GATE(status, {strobe, event_strobe, scheduler_busy, enable_control, parser_busy, enable_mch, status_busy, config_block})
