@@ -81,7 +81,28 @@ Clock gating changes no port, so the sign-off bench, which must not look inside 
 
 The mutant check simulates a flattened netlist that keeps only the instances of macros and gate cells, so there only the idle check applies, and the bind into ``clock_reset`` finds no module and is left out. The idle check judges only the end of each run, after the last expected output. A gate that opens too late or closes too early is therefore caught only where the hierarchy stands (bench runs on the RTL), or where it changes a port.
 
-``make check-bench-bad`` shows both benches failing on bad inputs in copies under build/checks. With the ``vd_cmd_valid`` term of the Viterbi gate's enable stuck at 1, the gate bench's idle run fails at cycle 4 with "root gate viterbi: enable_viterbi is 1 a cycle after every enable term was low". With the bind into ``clock_reset`` left out, every run of the gate bench fails at its end on the idle check of ``u_gate_viterbi``. With that term stuck at 0, the workload run fails at cycle 4,139 on "enable_viterbi is 0 a cycle after an enable term was high".
+The gate bench fails on the bad inputs below, each made in a copy under build/. ``make check-bench-bad`` repeats the first one in build/checks, together with the main bench's case under Known gaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Gate bench run
+     - Fails with
+   * - ``vd_cmd_valid`` term of the Viterbi gate's enable stuck at 1
+     - idle, at cycle 4
+     - "root gate viterbi: enable_viterbi is 1 a cycle after every enable term was low"
+   * - ``vd_cmd_valid`` term of the Viterbi gate's enable stuck at 0
+     - workload, at cycle 4,139
+     - "root gate viterbi: enable_viterbi is 0 a cycle after an enable term was high"
+   * - bind into ``clock_reset`` left out
+     - every run, at its end
+     - the idle check of ``u_gate_viterbi``
+   * - ``status_busy`` term (held interrupt events) of the status gate's enable stuck at 0, base revision at commit e9184cf
+     - irq at cycle 2,006, mch at cycle 5,533
+     - "root gate status: enable_status is 0 a cycle after an enable term was high"
+
+With that status term stuck at 0, the main bench fails only in the irq run, at cycle 96,606, where IRQ_STATUS reads 0 instead of the MCCH occasion bit.
 
 Known gaps
 ----------
