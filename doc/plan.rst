@@ -397,7 +397,7 @@ Each root gate sits beside the clk_core root. Its enable is a flop on the free-r
      - its busy, ``dm_cmd_valid``
    * - viterbi
      - viterbi_engine, crc_rnti_match, grnti_match
-     - its busy, ``vd_cmd_valid``
+     - its busy, the accept path's busy (``accept_busy``), ``vd_cmd_valid``
    * - control
      - search_scheduler, dci_output
      - scheduler busy, ``head_valid``, ``pb_frame_ready``, ``dci_valid``
