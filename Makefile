@@ -169,7 +169,7 @@ ci:
 # Each -bad target shows its check failing on a broken copy in build/checks.
 CHECKS := build/checks/$(REV)
 
-.PHONY: check-xprop check-xprop-bad check-gating check-gating-bad check-scan check-scan-bad check-idle-power check-idle-power-bad check-clocks check-clocks-bad check-bench-bad
+.PHONY: check-xprop check-xprop-bad check-gating check-gating-bad check-scan check-scan-bad check-idle-power check-idle-power-bad check-idle-power-bad-trace check-clocks check-clocks-bad check-bench-bad
 
 check-xprop:
 	tclsh checks/xprop.tcl $(DESIGN_JSON) $(CHECKS)/xprop
@@ -218,6 +218,16 @@ check-idle-power-bad: finish
 	    echo "check-idle-power-bad: the check failed on the share, as it must"; \
 	else \
 	    echo "check-idle-power-bad: the check failed, but not on the share"; exit 1; \
+	fi
+
+# Trace the bench without the netlist's underscore names, which leaves clock pins without activity
+check-idle-power-bad-trace: finish
+	@if IDLE_POWER_TRACE=plain tclsh checks/idle_power.tcl $(DESIGN_JSON) $(BUILD) $(CHECKS)/idle_power_trace 2>&1 | tee $(CHECKS)/idle_power_trace.log; then \
+	    echo "check-idle-power-bad-trace: the check passed without activity on every clock pin"; exit 1; \
+	elif grep -q "^idle_power: FAIL .* clock pins of the idle run have no activity" $(CHECKS)/idle_power_trace.log; then \
+	    echo "check-idle-power-bad-trace: the check failed on the unannotated clock pins, as it must"; \
+	else \
+	    echo "check-idle-power-bad-trace: the check failed, but not on the annotation"; exit 1; \
 	fi
 
 check-clocks: finish

@@ -55,7 +55,12 @@ file delete -force $work/obj
 puts "idle_power: building the bench on $netlist"
 # Verilator 5.046 stops with an internal error when it optimizes this netlist with SAIF tracing on,
 # so the bench is built with -O0. Each run writes activity.saif in its working folder.
-run_tool build 1800 "verilator --binary --timing --trace-saif -O0 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+# Names that begin with an underscore, as most of the netlist's nets do, are traced only with
+# --trace-underscore, and the analysis gives an unannotated clock pin the full clock rate.
+# IDLE_POWER_TRACE=plain leaves the option out, to show the check failing on unannotated clock pins.
+set trace_names --trace-underscore
+if {[info exists ::env(IDLE_POWER_TRACE)] && $::env(IDLE_POWER_TRACE) eq "plain"} { set trace_names "" }
+run_tool build 1800 "verilator --binary --timing --trace-saif $trace_names -O0 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --top-module power_tb -Mdir $work/obj -j 4 +define+FUNCTIONAL [join $defines] {+define+SAIF_FILE=\"activity.saif\"} [join $sources]" 0
 if {![file executable $binary]} { fail "verilator built no bench" }
 
@@ -109,6 +114,15 @@ foreach {role run} $runs {
     close $channel
     if {![regexp {Annotated (\d+) pin activities} $saif_log -> annotated]} {
         fail "the power analysis printed no annotation count for the $role run (see $work/power_$role.log)"
+    }
+    if {![regexp {Unannotated (\d+) pins, (\d+) of them on clock nets} $saif_log -> unannotated clock_unannotated]} {
+        fail "the power analysis printed no count of unannotated pins for the $role run"
+    }
+    set annotated_pct [expr {100.0 * $annotated / max(1, $annotated + $unannotated)}]
+    puts [format "idle_power: %s run annotates %d of %d pins (%.1f%%), %d clock pins without activity" \
+        $role $annotated [expr {$annotated + $unannotated}] $annotated_pct $clock_unannotated]
+    if {$clock_unannotated > 0} {
+        fail "$clock_unannotated clock pins of the $role run have no activity from the run (listed in $work/power_$role.rpt.annotation)"
     }
 
     # Read the groups of report_power: internal, switching, leakage, total (W)

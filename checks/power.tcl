@@ -20,8 +20,29 @@ read_sdc constraints/func.sdc
 utl::teeStringBegin
 read_saif -scope $::env(SCOPE) $::env(SAIF)
 set saif_log [utl::teeStringEnd]
+
+# Count the pins without activity, and those of them on clock nets
+# An unannotated pin takes a default activity, and a clock pin the full clock rate.
+report_activity_annotation -report_unannotated > $::env(REPORT).unannotated
+set block [ord::get_db_block]
+set unannotated 0
+set clock_pins {}
+set channel [open $::env(REPORT).unannotated]
+while {[gets $channel line] >= 0} {
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    incr unannotated
+    set iterm [$block findITerm [string map {\\ {}} $name]]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || ($net ne "NULL" && [$net getSigType] eq "CLOCK")} {
+        lappend clock_pins $name
+    }
+}
+close $channel
 set channel [open $::env(REPORT).annotation w]
 puts $channel $saif_log
+puts $channel "Unannotated $unannotated pins, [llength $clock_pins] of them on clock nets"
+puts $channel [join $clock_pins \n]
 close $channel
 report_power -digits 6 > $::env(REPORT)
 report_power -instances [get_cells -hierarchical *] -digits 6 > $::env(REPORT).instances
