@@ -47,7 +47,7 @@ pdn: scan
 	$(call stage,pdn,flow/setup.tcl flow/pdn.tcl $(BUILD)/2_scan.odb,$(RUN_OPENROAD) flow/pdn.tcl)
 
 place: pdn
-	$(call stage,place,flow/setup.tcl flow/place.tcl $(wildcard flow/stitch.tcl) constraints/func.sdc $(BUILD)/3_pdn.odb,$(RUN_OPENROAD) flow/place.tcl)
+	$(call stage,place,flow/setup.tcl flow/rc.tcl flow/place.tcl $(wildcard flow/stitch.tcl) constraints/func.sdc $(BUILD)/3_pdn.odb,$(RUN_OPENROAD) flow/place.tcl)
 
 # Report clocks and timing of a built tree in each mode and corner, one session each
 STAGE_REPORTS = for mode in func shift; do for corner in slow fast; do \
@@ -55,13 +55,13 @@ STAGE_REPORTS = for mode in func shift; do for corner in slow fast; do \
 	done; done
 
 cts: place
-	$(call stage,cts,flow/setup.tcl flow/cts.tcl constraints/func.sdc $(BUILD)/4_place.odb,$(RUN_OPENROAD) flow/cts.tcl)
-	$(call stage,cts-report,flow/setup.tcl flow/report_stage.tcl constraints/func.sdc constraints/shift.sdc $(BUILD)/5_cts.odb,\
+	$(call stage,cts,flow/setup.tcl flow/rc.tcl flow/cts.tcl constraints/func.sdc $(BUILD)/4_place.odb,$(RUN_OPENROAD) flow/cts.tcl)
+	$(call stage,cts-report,flow/setup.tcl flow/rc.tcl flow/report_stage.tcl constraints/func.sdc constraints/shift.sdc $(BUILD)/5_cts.odb,\
 	    export STAGE=cts; $(STAGE_REPORTS); cat $(BUILD)/reports/cts_*_summary.rpt)
 
 route: cts
-	$(call stage,route,flow/setup.tcl flow/route.tcl constraints/func.sdc $(BUILD)/5_cts.odb,$(RUN_OPENROAD) flow/route.tcl)
-	$(call stage,route-report,flow/setup.tcl flow/report_stage.tcl constraints/func.sdc constraints/shift.sdc $(BUILD)/6_route.odb $(BUILD)/6_route.spef,\
+	$(call stage,route,flow/setup.tcl flow/rc.tcl flow/route.tcl constraints/func.sdc $(BUILD)/5_cts.odb,$(RUN_OPENROAD) flow/route.tcl)
+	$(call stage,route-report,flow/setup.tcl flow/rc.tcl flow/report_stage.tcl constraints/func.sdc constraints/shift.sdc $(BUILD)/6_route.odb $(BUILD)/6_route.spef,\
 	    export STAGE=route; $(STAGE_REPORTS); cat $(BUILD)/reports/route_*_summary.rpt)
 
 # Repair the routed design at the sign-off corners and route the changes again, in five rounds
@@ -70,17 +70,17 @@ route: cts
 # fourth does the same in the shift mode, and the fifth mends only the last slew and capacitance
 # misses.
 eco: route
-	$(call stage,eco,flow/setup.tcl flow/eco_prepare.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc $(BUILD)/6_route.odb,\
+	$(call stage,eco,flow/setup.tcl flow/rc.tcl flow/eco_prepare.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc $(BUILD)/6_route.odb,\
 	    $(RUN_OPENROAD) flow/eco_prepare.tcl && ECO_IN=6_eco_start ECO_OUT=6_eco1 $(RUN_OPENROAD) flow/eco.tcl)
-	$(call stage,eco2,flow/setup.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc $(BUILD)/6_eco1.odb,\
+	$(call stage,eco2,flow/setup.tcl flow/rc.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc $(BUILD)/6_eco1.odb,\
 	    ECO_IN=6_eco1 ECO_OUT=6_eco2 $(RUN_OPENROAD) flow/eco.tcl)
-	$(call stage,eco3,flow/setup.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc $(BUILD)/6_eco2.odb,\
+	$(call stage,eco3,flow/setup.tcl flow/rc.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc $(BUILD)/6_eco2.odb,\
 	    ECO_IN=6_eco2 ECO_OUT=6_eco3 ECO_NAME=eco3 ECO_DRIVERS_FIRST=1 ECO_SETUP_MARGIN=0.3 $(RUN_OPENROAD) flow/eco.tcl)
-	$(call stage,eco4,flow/setup.tcl flow/extract.tcl flow/eco.tcl constraints/shift.sdc $(BUILD)/6_eco3.odb,\
+	$(call stage,eco4,flow/setup.tcl flow/rc.tcl flow/extract.tcl flow/eco.tcl constraints/shift.sdc $(BUILD)/6_eco3.odb,\
 	    ECO_IN=6_eco3 ECO_OUT=6_eco4 ECO_NAME=eco4 ECO_MODE=shift ECO_DRIVERS_FIRST=1 ECO_SETUP_MARGIN=0.3 $(RUN_OPENROAD) flow/eco.tcl)
-	$(call stage,eco5,flow/setup.tcl flow/extract.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_pins.tcl constraints/func.sdc $(BUILD)/6_eco4.odb,\
+	$(call stage,eco5,flow/setup.tcl flow/rc.tcl flow/extract.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_pins.tcl constraints/func.sdc $(BUILD)/6_eco4.odb,\
 	    ECO_IN=6_eco4 ECO_OUT=6_eco $(RUN_OPENROAD) flow/eco_pins.tcl)
-	$(call stage,eco-report,flow/setup.tcl flow/report_stage.tcl constraints/func.sdc constraints/shift.sdc $(BUILD)/6_eco.odb $(BUILD)/6_eco_slow.spef $(BUILD)/6_eco_fast.spef,\
+	$(call stage,eco-report,flow/setup.tcl flow/rc.tcl flow/report_stage.tcl constraints/func.sdc constraints/shift.sdc $(BUILD)/6_eco.odb $(BUILD)/6_eco_slow.spef $(BUILD)/6_eco_fast.spef,\
 	    export STAGE=eco; $(STAGE_REPORTS); cat $(BUILD)/reports/eco_*_summary.rpt)
 
 finish: eco
@@ -88,14 +88,14 @@ finish: eco
 	    $(RUN_OPENROAD) flow/finish.tcl)
 
 timing: place
-	$(call stage,timing,flow/setup.tcl flow/report_timing.tcl constraints/func.sdc constraints/shift.sdc $(BUILD)/4_place.odb,\
+	$(call stage,timing,flow/setup.tcl flow/rc.tcl flow/report_timing.tcl constraints/func.sdc constraints/shift.sdc $(BUILD)/4_place.odb,\
 	    for mode in func shift; do for corner in slow fast; do \
 	        MODE=$$mode CORNER=$$corner $(RUN_OPENROAD) flow/report_timing.tcl || exit 1; \
 	    done; done; cat $(BUILD)/reports/timing_summary_*.rpt > $(BUILD)/reports/timing_summary.rpt; \
 	    cat $(BUILD)/reports/timing_summary.rpt)
 
 groute-probe: place
-	$(call stage,groute-probe,flow/setup.tcl flow/groute_probe.tcl $(BUILD)/4_place.odb,\
+	$(call stage,groute-probe,flow/setup.tcl flow/rc.tcl flow/groute_probe.tcl $(BUILD)/4_place.odb,\
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_init -threads $(THREADS) flow/groute_probe.tcl)
 
 # Probe clock tree settings on the placed design, one session each (flow/cts_probe.tcl)

@@ -1,7 +1,7 @@
 # Clock tree
 source [file join [file dirname [info script]] setup.tcl]
 read_db $build/4_place.odb
-source $platform/setRC.tcl
+source $flow_dir/rc.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 read_sdc constraints/func.sdc

@@ -8,7 +8,7 @@ set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "6_eco_start"}]
 set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "6_eco"}]
 set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 read_db $build/$eco_in.odb
-source $platform/setRC.tcl
+source $flow_dir/rc.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 # No scan flop changes size, so the chains and the frozen flop names stay as placed

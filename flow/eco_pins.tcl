@@ -7,7 +7,7 @@ set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
 set eco_mode func
 read_db $build/$eco_in.odb
-source $platform/setRC.tcl
+source $flow_dir/rc.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 set_dont_use [get_lib_cells sg13g2_sdf*]

@@ -1,8 +1,6 @@
 # Extraction at the sign-off corners
-# Sign-off times the slow corner with maximum and the fast corner with minimum RC, 12% above and
-# below the nominal rules. The same factors are applied here to one nominal extraction, which itself
-# serves the typical corner of the power analysis.
-set rc_factor {slow 1.12 fast 0.88}
+# One nominal extraction is scaled by each corner's factor, and itself serves the typical corner
+# of the power analysis.
 proc extract_corners {tag} {
     global build platform rc_factor corners
     define_process_corner -ext_model_index 0 X

@@ -1,7 +1,7 @@
 # Global route probe of the placed design
 source [file join [file dirname [info script]] setup.tcl]
 read_db $build/4_place.odb
-source $platform/setRC.tcl
+source $flow_dir/rc.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]

@@ -1,7 +1,7 @@
 # Placement
 source [file join [file dirname [info script]] setup.tcl]
 read_db $build/3_pdn.odb
-source $platform/setRC.tcl
+source $flow_dir/rc.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 

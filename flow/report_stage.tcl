@@ -8,7 +8,7 @@ if {[info exists ::env(ODB)]} {
     set database $::env(ODB)
 }
 read_db $database
-source $platform/setRC.tcl
+source $flow_dir/rc.tcl
 set block [ord::get_db_block]
 
 # Read parasitics before the constraints, so the port budgets see the final clock arrivals

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set mode $::env(MODE)
 set corner $::env(CORNER)
 read_db $build/4_place.odb
-source $platform/setRC.tcl
+source $flow_dir/rc.tcl
 read_sdc constraints/$mode.sdc
 estimate_parasitics -placement
 

@@ -1,7 +1,7 @@
 # Routing
 source [file join [file dirname [info script]] setup.tcl]
 read_db $build/5_cts.odb
-source $platform/setRC.tcl
+source $flow_dir/rc.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 set ::clock_tree_built 1

@@ -34,6 +34,12 @@ if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
     set corners $::env(CORNER)
 }
 define_corners {*}$corners
+
+# Scale parasitics at the sign-off corners
+# Sign-off times the slow corner with 12% more and the fast corner with 12% less capacitance than
+# the nominal rules give.
+set rc_factor {slow 1.12 fast 0.88}
+
 # Liberty comes from the kit's own release, whose SRAM views give A_DOUT a real max_capacitance.
 # The flow's copies state 6.4e-14 pF there, which stops the resizer (RSZ-0169).
 set kit_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
