@@ -1,6 +1,6 @@
 # Wire RC for parasitic estimates
 # Fitted to the nominal extraction of run R11's final routed database: Metal2 to Metal5 capacitance per routed um,
-# 0.44 ohm/um and 20 ohm a cut as extracted; Steiner wires 0.183 (clock 0.156) fF and 1.67 (1.88) ohm per um.
+# 0.44 ohm/um and 20 ohm a cut as extracted; Steiner wires 0.183 (clock 0.156) fF and 1.35 (1.62) ohm per um.
 set layer_capacitance {Metal2 1.49e-4 Metal3 1.80e-4 Metal4 1.61e-4 Metal5 1.91e-4}
 set cut_resistance {Via1 2.0e-2 Via2 2.0e-2 Via3 2.0e-2 Via4 2.0e-2 TopVia1 4.0e-3 TopVia2 2.2e-3}
 
@@ -15,6 +15,6 @@ foreach corner $corners {
     dict for {via resistance} $cut_resistance {
         set_layer_rc -corner $corner -via $via -resistance $resistance
     }
-    set_wire_rc -corner $corner -signal -resistance 1.67e-3 -capacitance [expr {1.834e-4 * $factor}]
-    set_wire_rc -corner $corner -clock -resistance 1.88e-3 -capacitance [expr {1.556e-4 * $factor}]
+    set_wire_rc -corner $corner -signal -resistance 1.35e-3 -capacitance [expr {1.834e-4 * $factor}]
+    set_wire_rc -corner $corner -clock -resistance 1.62e-3 -capacitance [expr {1.556e-4 * $factor}]
 }
