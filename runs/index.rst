@@ -217,5 +217,15 @@ Each run that decided something has a record in this folder. Figures are from th
      - not run
      - not run
      - 734,964 placed
+   * - R13
+     - 619940d
+     - base, final
+     - parasitic estimates on the R11 databases
+     - +0.505 (final, global-route estimate)
+     - not taken
+     - +0.033 (same)
+     - not run
+     - not run
+     - 935,895
 
-Records: r01_acs_sizing.rst (R01, R02), r03_plan_outline.rst, r04_resized_outline.rst, r05_pcfich_register.rst, r06_final_placed.rst, r07_routed_base.rst, signoff_base.rst, r08_base_routed.rst, r09_final_routed.rst, r10_eco.rst, signoff_r10.rst, r11_eco_rc.rst, signoff_r11.rst, r12_idle_clock.rst.
+Records: r01_acs_sizing.rst (R01, R02), r03_plan_outline.rst, r04_resized_outline.rst, r05_pcfich_register.rst, r06_final_placed.rst, r07_routed_base.rst, signoff_base.rst, r08_base_routed.rst, r09_final_routed.rst, r10_eco.rst, signoff_r10.rst, r11_eco_rc.rst, signoff_r11.rst, r12_idle_clock.rst, r13_rc_estimate.rst.
