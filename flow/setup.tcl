@@ -40,12 +40,15 @@ define_corners {*}$corners
 # the nominal rules give.
 set rc_factor {slow 1.12 fast 0.88}
 
-# Liberty comes from the kit's own release, whose SRAM views give A_DOUT a real max_capacitance.
-# The flow's copies state 6.4e-14 pF there, which stops the resizer (RSZ-0169).
+# Read the standard cells from the platform, as sign-off does
+# The kit's own release of the cells (0.1.4) reads the worst setup path of R11's final design 0.24 ns
+# slower at the slow corner than the platform's copy (0.1.3). The SRAM views still come from the kit,
+# whose A_DOUT has a real max_capacitance where the platform's copies state 6.4e-14 pF, which stops
+# the resizer (RSZ-0169). Sign-off reads the same SRAM views.
 set kit_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 foreach corner $corners {
     set views [dict get $corner_views $corner]
-    read_liberty -corner $corner $kit_views/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $views stdcell].lib
+    read_liberty -corner $corner $platform/lib/sg13g2_stdcell_[dict get $views stdcell].lib
     foreach master $macro_masters {
         read_liberty -corner $corner $kit_views/sg13g2_sram/lib/${master}_[dict get $views sram].lib
     }
