@@ -1,17 +1,15 @@
 # Extraction at the sign-off corners
 # One nominal extraction is scaled by each corner's factor, and itself serves the typical corner
-# of the power analysis. Only capacitance is scaled, as sign-off does. Scaling resistance too had
-# put R11's final design 0.05 ns closer to a hold miss at the fast corner than sign-off found it.
+# of the power analysis. Only capacitance is scaled, as sign-off does. Each adjust_rc scales the
+# extracted values afresh, not the last scaled ones, so every corner gets its own factor.
 proc extract_corners {tag} {
     global build platform rc_factor corners
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
     write_spef $build/${tag}_typ.spef
-    set applied 1.0
     foreach corner $corners {
-        set factor [expr {[dict get $rc_factor $corner] / $applied}]
+        set factor [dict get $rc_factor $corner]
         adjust_rc -cc_factor $factor -gndc_factor $factor
-        set applied [dict get $rc_factor $corner]
         write_spef $build/${tag}_$corner.spef
     }
     foreach corner $corners {
