@@ -59,8 +59,8 @@ set channel [open $report w]
 puts $channel "[string totitle $stage] database, $mode mode, $corner corner, $parasitics"
 puts $channel $summary
 close $channel
-report_checks -path_delay max -format end -group_path_count 5 >> $report
-report_checks -path_delay min -format end -group_path_count 5 >> $report
+report_checks -path_delay max -format end -group_path_count 10 -sort_by_slack >> $report
+report_checks -path_delay min -format end -group_path_count 10 -sort_by_slack >> $report
 report_checks -path_delay max -group_path_count 1 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {input_pin slew capacitance fanout} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 1 -endpoint_path_count 1 \
