@@ -227,5 +227,15 @@ Each run that decided something has a record in this folder. Figures are from th
      - not run
      - not run
      - 935,895
+   * - R14
+     - 07fb5df
+     - base, final
+     - ECO stage report on the R11 databases
+     - +0.525 (final), +0.531 (base), equal to sign-off
+     - 0
+     - +0.086 (final), +0.081 (base) at the fast corner
+     - not run
+     - not run
+     - 935,895 and 831,601
 
-Records: r01_acs_sizing.rst (R01, R02), r03_plan_outline.rst, r04_resized_outline.rst, r05_pcfich_register.rst, r06_final_placed.rst, r07_routed_base.rst, signoff_base.rst, r08_base_routed.rst, r09_final_routed.rst, r10_eco.rst, signoff_r10.rst, r11_eco_rc.rst, signoff_r11.rst, r12_idle_clock.rst, r13_rc_estimate.rst.
+Records: r01_acs_sizing.rst (R01, R02), r03_plan_outline.rst, r04_resized_outline.rst, r05_pcfich_register.rst, r06_final_placed.rst, r07_routed_base.rst, signoff_base.rst, r08_base_routed.rst, r09_final_routed.rst, r10_eco.rst, signoff_r10.rst, r11_eco_rc.rst, signoff_r11.rst, r12_idle_clock.rst, r13_rc_estimate.rst, r14_timing_correlation.rst.
