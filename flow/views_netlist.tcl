@@ -1,0 +1,24 @@
+# Netlist and parasitic views
+source [file join [file dirname [info script]] setup.tcl]
+set views $build/views
+file mkdir $views
+read_db $build/final.odb
+
+# Write the netlists without fill, with and without supply pins
+set fill_masters {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[$master isFiller]} { lappend fill_masters [$master getName] }
+    }
+}
+write_verilog -remove_cells $fill_masters $views/$design.v
+write_verilog -include_pwr_gnd -remove_cells $fill_masters $views/${design}_power.v
+puts "views: wrote $design.v and ${design}_power.v"
+
+# Copy the sign-off extraction of each corner
+foreach corner {slow fast} {
+    set spef $build/6_eco_$corner.spef
+    if {![file exists $spef]} { stage_fail "$spef is missing" }
+    file copy -force $spef $views/${design}_$corner.spef
+}
+puts "views: copied ${design}_slow.spef and ${design}_fast.spef"

@@ -1,0 +1,52 @@
+# Integration constraints of one mode
+source [file join [file dirname [info script]] setup.tcl]
+set views $build/views
+file mkdir $views
+set mode $::env(MODE)
+read_db $build/final.odb
+source $platform/setRC.tcl
+
+# Let the sign-off helper choose each clock's reference register at both corners
+foreach corner $corners {
+    read_spef -corner $corner $build/6_eco_$corner.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+
+set references {}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    regexp {^([^,]+),(.*)$} $key -> clock pin
+    if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
+        stage_fail "$clock has two reference registers"
+    }
+    dict set references $clock $pin
+}
+if {[lsort [dict keys $references]] ne {clk_core clk_reg clk_tdec}} {
+    stage_fail "reference registers found for [dict keys $references] only"
+}
+
+# Replace the helper by the registers it chose
+set channel [open constraints/$mode.sdc]
+set text [read $channel]
+close $channel
+set helper "# Budget reference\n"
+append helper "# Each port budget is measured from the clock arrival at one register, the one nearest its\n"
+append helper "# clock's mean insertion delay at both corners, as the block is signed off.\n"
+append helper "set reference_pins \{\n"
+dict for {clock pin} $references {
+    append helper "    $clock \{$pin\}\n"
+    puts "views: $mode budgets of $clock are measured from $pin"
+}
+append helper "\}\n"
+append helper "proc at_mean_arrival \{clock\} \{\n"
+append helper "    return \[list -clock \$clock -reference_pin \[get_pins \[dict get \$::reference_pins \$clock\]\]\]\n"
+append helper "\}\n"
+if {[regsub {source /opt/signoff/sdc.tcl\n} $text $helper text] != 1} {
+    stage_fail "constraints/$mode.sdc does not source the sign-off helper once"
+}
+set sdc $views/${design}_$mode.sdc
+set channel [open $sdc w]
+puts $channel "# $design $::env(REV), $mode mode: constraints/$mode.sdc with its reference registers, written by flow/views_sdc.tcl (make views)"
+puts -nonewline $channel $text
+close $channel
+puts "views: wrote $sdc"

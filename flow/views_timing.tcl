@@ -1,0 +1,65 @@
+# Timing model of one corner
+source [file join [file dirname [info script]] setup.tcl]
+set views $build/views
+file mkdir $views
+set corner $::env(CORNER)
+read_db $build/final.odb
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+# Time the functional mode on the sign-off extraction of the corner
+read_spef $build/6_eco_$corner.spef
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Report the paths between clk_core and clk_reg, whose slacks bound the skew of the two clock pins
+set channel [open $views/clock_crossings_$corner.rpt w]
+puts $channel "Worst slack between clk_core and clk_reg, $corner corner, functional mode (ns)"
+foreach {from to} {clk_core clk_reg clk_reg clk_core} {
+    foreach {side check} {max setup min hold} {
+        set worst ""
+        foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side] {
+            if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} { set worst $path }
+        }
+        if {$worst eq ""} { stage_fail "no $check path from $from to $to" }
+        set line [format "%-8s to %-8s %-5s slack %7.3f  %s" $from $to $check [get_property $worst slack] \
+            [get_full_name [get_property $worst endpoint]]]
+        puts $channel $line
+        puts "views: $corner $line"
+    }
+}
+close $channel
+
+set liberty $views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $liberty.tmp
+set channel [open $liberty.tmp]
+set text [read $channel]
+close $channel
+file delete $liberty.tmp
+
+# Give the area of the outline
+# The writer sums the cells inside, fill and SRAMs included, which is not the footprint.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+if {[regsub {\n    area : [0-9.]+ *\n} $text [format "\n    area : %.3f;\n" $area] text] != 1} {
+    stage_fail "no area line in the timing model"
+}
+
+# Turn the supply ports into supply pins
+# The writer lists VDD and VSS as signal inputs without arcs.
+if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} { stage_fail "no nominal voltage in the timing model" }
+regsub {(nom_voltage\s*:\s*[0-9.]+;\n)} $text "\\1  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);\n" text
+foreach {pin type} {VDD primary_power VSS primary_ground} {
+    set pattern "\n    pin\\(\"$pin\"\\) \{\n      direction : input;\n      capacitance : 0.0000;\n    \}\n"
+    set group "\n    pg_pin(\"$pin\") \{\n      voltage_name : $pin;\n      pg_type : $type;\n    \}\n"
+    if {[regsub $pattern $text $group text] != 1} { stage_fail "no signal pin $pin to turn into a supply pin" }
+}
+
+set channel [open $liberty w]
+puts $channel "/* $design $::env(REV), $corner corner, functional mode: written from the signed-off database by flow/views_timing.tcl (make views) */"
+puts -nonewline $channel $text
+close $channel
+puts [format "views: wrote %s, area %.3f um2" $liberty $area]
