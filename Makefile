@@ -278,3 +278,106 @@ $(addprefix signoff-run-,$(REVISIONS)): signoff-run-%: signoff-finish-%
 
 $(addprefix signoff-checks-,$(REVISIONS)): signoff-checks-%: signoff-finish-%
 	$(MAKE) -k REV=$* check-floorplan check-xprop check-gating check-clocks check-scan $(if $(filter final,$*),check-idle-power)
+
+# Hand-off views
+# make views builds both revisions unless REV is given on the command line. The finish stage is
+# made first only where its database is missing, so that a build folder that holds the signed-off
+# databases without their earlier stages still gives views.
+VIEW_REVISIONS := $(if $(filter command line,$(origin REV)),$(REV),$(REVISIONS))
+VIEWS := $(BUILD)/views
+SRAM_MASTERS = $(shell echo 'package require json; set f [open $(DESIGN_JSON)]; puts [join [dict get [json::json2dict [read $$f]] macros]]' | tclsh 2>/dev/null)
+SRAM_GDS = $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(master).gds)
+
+# Build one view group, logging it and recording its time
+# $(1) group name, $(2) command
+define view_step
+	@start=$$(date +%s); echo "views: $(REV) $(1), log in $(VIEWS)/logs/$(1).log"; \
+	( $(2) ) > $(VIEWS)/logs/$(1).log 2>&1 || { tail -n 20 $(VIEWS)/logs/$(1).log; echo "views: $(REV) $(1) failed"; exit 1; }; \
+	grep '^views:' $(VIEWS)/logs/$(1).log; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(VIEWS)/build_times.txt
+endef
+
+.PHONY: views views-revision views-commit
+views:
+	@for rev in $(VIEW_REVISIONS); do $(MAKE) --no-print-directory REV=$$rev views-revision || exit 1; done
+
+views-revision: $(if $(wildcard $(BUILD)/final.odb),,finish)
+	@rm -rf $(VIEWS)
+	@mkdir -p $(VIEWS)/logs
+	$(call view_step,gds,klayout -zz -r flow/views_gds.py -rd gds_file=$(BUILD)/final.gds \
+	    -rd view_file=$(VIEWS)/vistula_pdcch.gds -rd sram_gds_files='$(SRAM_GDS)')
+	$(call view_step,lef,REV=$(REV) $(RUN_OPENROAD) flow/views_lef.tcl)
+	$(call view_step,netlist,$(RUN_OPENROAD) flow/views_netlist.tcl)
+	$(call view_step,liberty_slow,REV=$(REV) CORNER=slow $(RUN_OPENROAD) flow/views_timing.tcl)
+	$(call view_step,liberty_fast,REV=$(REV) CORNER=fast $(RUN_OPENROAD) flow/views_timing.tcl)
+	$(call view_step,sdc_func,REV=$(REV) MODE=func $(RUN_OPENROAD) flow/views_sdc.tcl)
+	$(call view_step,sdc_shift,REV=$(REV) MODE=shift $(RUN_OPENROAD) flow/views_sdc.tcl)
+	@cd $(VIEWS) && ls -l --block-size=K *.gds *.lef *.lib *.v *.spef *.sdc | awk '{print "views: $(REV)", $$5, $$9}'
+	@awk '{total += $$2} END {print "views: $(REV) built in " total " s"}' $(VIEWS)/build_times.txt
+
+# Copy the built LEF and Liberty views into abstract/, where sign-off compares them with new builds
+views-commit:
+	@for rev in $(VIEW_REVISIONS); do \
+	    mkdir -p abstract/$$rev; \
+	    cp build/$$rev/views/vistula_pdcch.lef build/$$rev/views/vistula_pdcch_slow.lib build/$$rev/views/vistula_pdcch_fast.lib abstract/$$rev/ || exit 1; \
+	    echo "views-commit: copied the $$rev LEF and Liberty views to abstract/$$rev"; \
+	done
+
+# Checks of the views
+# check-lef-pins compares the two revisions' abstracts, the others one revision's views.
+VIEW_CHECKS := build/checks/views
+
+.PHONY: check-lef-pins check-lef-pins-bad check-port-budgets check-port-budgets-bad check-views-read check-views-read-bad
+
+check-lef-pins:
+	tclsh checks/lef_pins.tcl build/base/views/vistula_pdcch.lef build/final/views/vistula_pdcch.lef $(VIEW_CHECKS)/lef_pins
+
+# Move dci_valid of the final abstract from Metal3 to Metal4
+check-lef-pins-bad:
+	rm -rf $(VIEW_CHECKS)/lef_pins_bad
+	mkdir -p $(VIEW_CHECKS)/lef_pins_bad
+	sed '/^  PIN dci_valid$$/,/^  END dci_valid$$/ s/LAYER Metal3 ;/LAYER Metal4 ;/' build/final/views/vistula_pdcch.lef > $(VIEW_CHECKS)/lef_pins_bad/vistula_pdcch.lef
+	@if tclsh checks/lef_pins.tcl build/base/views/vistula_pdcch.lef $(VIEW_CHECKS)/lef_pins_bad/vistula_pdcch.lef $(VIEW_CHECKS)/lef_pins_bad 2>&1 | tee $(VIEW_CHECKS)/lef_pins_bad/check.log; then \
+	    echo "check-lef-pins-bad: the check passed a moved pin"; exit 1; \
+	elif grep -q "^lef_pins: pin dci_valid differs" $(VIEW_CHECKS)/lef_pins_bad/check.log; then \
+	    echo "check-lef-pins-bad: the check failed on dci_valid, as it must"; \
+	else \
+	    echo "check-lef-pins-bad: the check failed, but not on dci_valid"; exit 1; \
+	fi
+
+check-port-budgets:
+	@for corner in slow fast; do \
+	    tclsh checks/port_budgets.tcl $(VIEWS)/vistula_pdcch_$$corner.lib constraints/func.sdc signoff/vistula_$(REV).toml || exit 1; \
+	done
+
+# Raise the slow model's setup of demap_data[0] to 6 ns
+check-port-budgets-bad:
+	rm -rf $(VIEW_CHECKS)/port_budgets_bad_$(REV)
+	mkdir -p $(VIEW_CHECKS)/port_budgets_bad_$(REV)
+	sed '/pin("demap_data\[0\]")/,/^    }/ {/setup_rising/,/}/ s/values("[-0-9.]*")/values("6.00000")/}' \
+	    $(VIEWS)/vistula_pdcch_slow.lib > $(VIEW_CHECKS)/port_budgets_bad_$(REV)/vistula_pdcch_slow.lib
+	@if tclsh checks/port_budgets.tcl $(VIEW_CHECKS)/port_budgets_bad_$(REV)/vistula_pdcch_slow.lib constraints/func.sdc signoff/vistula_$(REV).toml \
+	        2>&1 | tee $(VIEW_CHECKS)/port_budgets_bad_$(REV)/check.log; then \
+	    echo "check-port-budgets-bad: the check passed a 6 ns setup"; exit 1; \
+	elif grep -q "^port_budgets: FAIL demap_data\[\*\] *setup *worst demap_data\[0\]" $(VIEW_CHECKS)/port_budgets_bad_$(REV)/check.log; then \
+	    echo "check-port-budgets-bad: the check failed on demap_data[0], as it must"; \
+	else \
+	    echo "check-port-budgets-bad: the check failed, but not on demap_data[0]"; exit 1; \
+	fi
+
+check-views-read:
+	tclsh checks/views_read.tcl $(BUILD) $(VIEWS) $(VIEW_CHECKS)/read_$(REV)
+
+# Put clk_core of a copy of the abstract on Metal9, which the kit lacks
+check-views-read-bad:
+	rm -rf $(VIEW_CHECKS)/read_bad_$(REV)
+	mkdir -p $(VIEW_CHECKS)/read_bad_$(REV)/views
+	cp $(VIEWS)/*.lib $(VIEWS)/*.v $(VIEWS)/*.sdc $(VIEWS)/*.spef $(VIEW_CHECKS)/read_bad_$(REV)/views/
+	sed '/^  PIN clk_core$$/,/^  END clk_core$$/ s/LAYER Metal3 ;/LAYER Metal9 ;/' $(VIEWS)/vistula_pdcch.lef > $(VIEW_CHECKS)/read_bad_$(REV)/views/vistula_pdcch.lef
+	@if tclsh checks/views_read.tcl $(BUILD) $(VIEW_CHECKS)/read_bad_$(REV)/views $(VIEW_CHECKS)/read_bad_$(REV) 2>&1 | tee $(VIEW_CHECKS)/read_bad_$(REV)/check.log; then \
+	    echo "check-views-read-bad: the check passed a pin on Metal9"; exit 1; \
+	elif grep -q "^views_read: FAIL OpenROAD read_lef:.*Metal9" $(VIEW_CHECKS)/read_bad_$(REV)/check.log; then \
+	    echo "check-views-read-bad: the check failed on the Metal9 pin, as it must"; \
+	else \
+	    echo "check-views-read-bad: the check failed, but not on the Metal9 pin"; exit 1; \
+	fi
