@@ -29,7 +29,7 @@ if {[lsort [dict keys $references]] ne {clk_core clk_reg clk_tdec}} {
 set channel [open constraints/$mode.sdc]
 set text [read $channel]
 close $channel
-set helper "# Budget reference\n"
+set helper "# Built clock trees\n# The block's clock trees are built, so its clocks are propagated.\nset ::clock_tree_built 1\n\n# Budget reference\n"
 append helper "# Each port budget is measured from the clock arrival at one register, the one nearest its\n"
 append helper "# clock's mean insertion delay at both corners, as the block is signed off.\n"
 append helper "set reference_pins \{\n"
