@@ -366,15 +366,15 @@ check-port-budgets-bad:
 	fi
 
 check-views-read:
-	tclsh checks/views_read.tcl $(BUILD) $(VIEWS) $(VIEW_CHECKS)/read_$(REV)
+	tclsh checks/views_read.tcl $(VIEWS) $(VIEW_CHECKS)/read_$(REV)
 
 # Put clk_core of a copy of the abstract on Metal9, which the kit lacks
 check-views-read-bad:
 	rm -rf $(VIEW_CHECKS)/read_bad_$(REV)
 	mkdir -p $(VIEW_CHECKS)/read_bad_$(REV)/views
-	cp $(VIEWS)/*.lib $(VIEWS)/*.v $(VIEWS)/*.sdc $(VIEWS)/*.spef $(VIEW_CHECKS)/read_bad_$(REV)/views/
+	cp -r $(VIEWS)/logs $(VIEWS)/*.lib $(VIEWS)/*.v $(VIEWS)/*.sdc $(VIEWS)/*.spef $(VIEW_CHECKS)/read_bad_$(REV)/views/
 	sed '/^  PIN clk_core$$/,/^  END clk_core$$/ s/LAYER Metal3 ;/LAYER Metal9 ;/' $(VIEWS)/vistula_pdcch.lef > $(VIEW_CHECKS)/read_bad_$(REV)/views/vistula_pdcch.lef
-	@if tclsh checks/views_read.tcl $(BUILD) $(VIEW_CHECKS)/read_bad_$(REV)/views $(VIEW_CHECKS)/read_bad_$(REV) 2>&1 | tee $(VIEW_CHECKS)/read_bad_$(REV)/check.log; then \
+	@if tclsh checks/views_read.tcl $(VIEW_CHECKS)/read_bad_$(REV)/views $(VIEW_CHECKS)/read_bad_$(REV) 2>&1 | tee $(VIEW_CHECKS)/read_bad_$(REV)/check.log; then \
 	    echo "check-views-read-bad: the check passed a pin on Metal9"; exit 1; \
 	elif grep -q "^views_read: FAIL OpenROAD read_lef:.*Metal9" $(VIEW_CHECKS)/read_bad_$(REV)/check.log; then \
 	    echo "check-views-read-bad: the check failed on the Metal9 pin, as it must"; \
