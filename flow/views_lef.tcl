@@ -38,7 +38,7 @@ set channel [open $lef.tmp]
 set text [read $channel]
 close $channel
 set channel [open $lef w]
-puts $channel "# $design $::env(REV) abstract, written from the signed-off database by flow/views_lef.tcl (make views)"
+puts $channel "# Generated: $design $::env(REV) abstract from the signed-off database by flow/views_lef.tcl (make views), copied to abstract/ by make views-commit"
 puts -nonewline $channel $text
 close $channel
 file delete $lef.tmp

@@ -59,7 +59,7 @@ foreach {pin type} {VDD primary_power VSS primary_ground} {
 }
 
 set channel [open $liberty w]
-puts $channel "/* $design $::env(REV), $corner corner, functional mode: written from the signed-off database by flow/views_timing.tcl (make views) */"
+puts $channel "/* Generated: $design $::env(REV) $corner corner timing model of the functional mode from the signed-off database by flow/views_timing.tcl (make views), copied to abstract/ by make views-commit */"
 puts -nonewline $channel $text
 close $channel
 puts [format "views: wrote %s, area %.3f um2" $liberty $area]

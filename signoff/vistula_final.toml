@@ -128,3 +128,12 @@ reason = "word-wide register accesses ignore the byte address"
 what = "unread_input"
 names = ["csr_wdata[31]"]
 reason = "no register has a bit 31"
+
+# Abstract and timing views handed to chip integration, as make views-commit copied them from make views
+[[rebuilt]]
+committed = "abstract/final/*.lef"
+built = "$build/views/*.lef"
+
+[[rebuilt]]
+committed = "abstract/final/*.lib"
+built = "$build/views/*.lib"
