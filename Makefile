@@ -261,10 +261,11 @@ check-scan-bad: place
 # sign-off command on each, and the project's own checks; the revisions run side by side,
 # and each sign-off run writes its figures to runs/signoff.csv
 REVISIONS := base final
-.PHONY: signoff $(foreach step,signoff signoff-finish signoff-run signoff-checks,$(addprefix $(step)-,$(REVISIONS)))
+.PHONY: signoff $(foreach step,signoff signoff-finish signoff-views signoff-run signoff-checks,$(addprefix $(step)-,$(REVISIONS)))
 signoff:
 	@status=0; $(MAKE) -k -j2 $(addprefix signoff-,$(REVISIONS)) || status=1; \
 	$(MAKE) pin-diff || status=1; \
+	$(MAKE) check-lef-pins || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a sign-off run or a project check failed, see above"; fi; exit $$status
 
 # A failed sign-off run or check does not stop the others, so that each miss is reported
@@ -273,11 +274,15 @@ $(addprefix signoff-,$(REVISIONS)): signoff-%: signoff-run-% signoff-checks-%
 $(addprefix signoff-finish-,$(REVISIONS)): signoff-finish-%:
 	$(MAKE) REV=$* finish
 
-$(addprefix signoff-run-,$(REVISIONS)): signoff-run-%: signoff-finish-%
+# Sign-off compares the committed LEF and Liberty views with the ones built here
+$(addprefix signoff-views-,$(REVISIONS)): signoff-views-%: signoff-finish-%
+	$(MAKE) REV=$* views-revision
+
+$(addprefix signoff-run-,$(REVISIONS)): signoff-run-%: signoff-views-%
 	signoff run signoff/vistula_$*.toml -j 7 --record --out build/signoff/vistula_$*
 
-$(addprefix signoff-checks-,$(REVISIONS)): signoff-checks-%: signoff-finish-%
-	$(MAKE) -k REV=$* check-floorplan check-xprop check-gating check-clocks check-scan $(if $(filter final,$*),check-idle-power)
+$(addprefix signoff-checks-,$(REVISIONS)): signoff-checks-%: signoff-views-%
+	$(MAKE) -k REV=$* check-floorplan check-xprop check-gating check-clocks check-scan check-port-budgets check-views-read $(if $(filter final,$*),check-idle-power)
 
 # Hand-off views
 # make views builds both revisions unless REV is given on the command line. The finish stage is
