@@ -1,0 +1,523 @@
+Vistula-PDCCH integration notes
+===============================
+
+Vistula-PDCCH is one hard block, cell ``vistula_pdcch``, with a die of 1,836.48 x 1,232.28 um and seven SRAMs inside. You place it once per chip. It comes in two revisions, base and final, with the same outline and pins, so the final revision replaces the base one in place. Every figure below is from run R11, the signed-off databases of both revisions, unless a table names another run. The figures will change when the blocks are rebuilt, and the views are then written again from the new databases.
+
+Views
+-----
+
+``make views`` writes the views of both revisions into build/base/views/ and build/final/views/ (``make REV=final views`` for one). It reads the finish stage's database, and runs the finish stage first where that database is missing. The LEF and Liberty views are also committed in abstract/base/ and abstract/final/. ``make views-commit`` copies newly built ones there, and sign-off compares the committed files with the built ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in build/REV/views/
+     - Written by
+     - Content
+   * - layout
+     - vistula_pdcch.gds
+     - flow/views_gds.py
+     - the finish stage's GDS with the kit's standard-cell and SRAM layouts in it
+   * - abstract
+     - vistula_pdcch.lef
+     - flow/views_lef.tcl
+     - outline, signal pins, TopMetal1 supply pins, obstructions on Metal1 to Metal5
+   * - timing models
+     - vistula_pdcch_slow.lib, vistula_pdcch_fast.lib
+     - flow/views_timing.tcl
+     - functional mode at each corner, from the database with its sign-off extraction
+   * - netlists
+     - vistula_pdcch.v, vistula_pdcch_power.v
+     - flow/views_netlist.tcl
+     - without and with supply pins, fill cells left out
+   * - parasitics
+     - vistula_pdcch_slow.spef, vistula_pdcch_fast.spef
+     - flow/views_netlist.tcl
+     - the sign-off extraction, RC scaled by 1.12 at the slow and 0.88 at the fast corner
+   * - constraints
+     - vistula_pdcch_func.sdc, vistula_pdcch_shift.sdc
+     - flow/views_sdc.tcl
+     - each mode's constraints as the block is signed off, self-contained
+
+The corners are those of sign-off. The slow corner is 1.08 V and 125 C (SRAMs at 1.08 V and 125 C), the fast corner 1.32 V and -40 C (SRAMs at 1.32 V and -55 C).
+
+.. list-table:: Build of the views on the R11 databases (make views, seconds)
+   :header-rows: 1
+
+   * - Group
+     - Base
+     - Final
+   * - layout, with the SRAM comparison
+     - 11
+     - 15
+   * - abstract
+     - 3
+     - 7
+   * - netlists and parasitics
+     - 2
+     - 1
+   * - timing model, slow
+     - 21
+     - 27
+   * - timing model, fast
+     - 23
+     - 26
+   * - constraints, functional
+     - 27
+     - 31
+   * - constraints, shift
+     - 26
+     - 30
+   * - total
+     - 113
+     - 137
+
+.. list-table:: Sizes of the views, R11
+   :header-rows: 1
+
+   * - View
+     - Base
+     - Final
+   * - GDS
+     - 50.8 MB
+     - 55.6 MB
+   * - LEF
+     - 61 kB
+     - 61 kB
+   * - each Liberty model
+     - 285 kB
+     - 285 kB
+   * - netlist without / with supply pins
+     - 5.9 / 7.2 MB
+     - 6.5 / 8.0 MB
+   * - each SPEF
+     - 45 MB
+     - 50 MB
+   * - each SDC
+     - 5 to 6 kB
+     - 5 to 6 kB
+
+Layout
+~~~~~~
+
+The GDS holds the full layout of every SRAM, so you need no separate SRAM GDS. The flow streams the routed block with the kit's layouts of the standard cells and of the three SRAM macros merged in. ``make views`` then compares each SRAM in the GDS with the kit's own GDS, layer by layer, and stops if any layer differs. On both revisions all three macros equal the kit's layouts on all 34 layers. Note that the three kit files share the names of some sub-cells, and the stream merges same-named cells. Those sub-cells therefore hold the shapes of all three files, which coincide, so the geometry is unchanged.
+
+Abstract
+~~~~~~~~
+
+The LEF is an OpenROAD abstract (``write_abstract_lef -bloat_occupied_layers``). Each of Metal1 to Metal5 is obstructed over the whole outline, so you cannot route across the block below TopMetal1. TopMetal1 carries only the supply straps, which are the VDD and VSS pins. TopMetal2 holds nothing and is yours, and you should route over the block on TopMetal2 only, because the block's grid owns TopMetal1 even where the abstract leaves it open between the straps.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by OpenSTA's ``write_timing_model`` from the routed database, the sign-off extraction of its corner and the functional constraints. It gives the setup and hold of each input against its clock, the clock-to-output delay of each output as a table over load, the capacitance of every pin, the minimum and maximum clock tree path of each clock pin, and the area of the outline (2,263,057.574 um2). VDD and VSS are supply pins. Note the following:
+
+- The arcs carry neither the block's 5% derates nor its clock uncertainty, because the model writer leaves derates out. Apply your own derates and uncertainty to the block's arcs.
+- Each arc holds one delay. Use the fast model for hold at the block's outputs.
+- The models cover the functional mode only. Scan shift has constraints but no model.
+- The models carry no power data. Use the power figures below.
+
+Constraints
+~~~~~~~~~~~
+
+Each SDC is the block's own constraint file for its mode, with the sign-off helper replaced by the register that each clock's budgets are measured from. It keeps the clocks and their relation, the mode settings, drivers and loads, derates, port budgets and every exception with its reason as a comment. Read it with the netlist and a SPEF, because it names register pins inside the block. On these views it gives exactly the slacks of the session that wrote the timing models (``make check-views-read``).
+
+Pins
+----
+
+Signal pins sit on the die edge, 1.00 x 0.20 um on Metal3 on the west and east edges and 0.20 x 1.00 um on Metal4 on the north and south edges. Positions are the pin centres along the edge, in um from the block's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports (low end first)
+     - Pins
+     - Span
+   * - west
+     - Metal3
+     - ``sf_subframe[3:0]``, ``sf_strobe``, ``rst_core_n``, ``clk_core``, ``sf_sfn[9:0]``
+     - 17
+     - y 162.54 to 519.96
+   * - west
+     - Metal3
+     - ``demap_valid``, ``demap_ready``, ``demap_last``, ``demap_kind[1:0]``, ``demap_index[10:0]``, ``demap_data[63:0]``
+     - 80
+     - y 824.46 to 1,022.28
+   * - east
+     - Metal3
+     - ``dci_valid``, ``dci_ready``, ``dci_last``, ``dci_data[63:0]``
+     - 67
+     - y 34.44 to 467.88
+   * - east
+     - Metal3
+     - ``mtch_tvalid``, ``mtch_tready``, ``mtch_tlast``, ``mtch_tkeep[3:0]``, ``mtch_tdest[4:0]``, ``mtch_tuser[7:0]``, ``mtch_tdata[31:0]``
+     - 52
+     - y 825.30 to 1,021.44
+   * - north
+     - Metal4
+     - ``tdec_valid``, ``tdec_ready``, ``tdec_first``, ``tdec_last``, ``rst_tdec_n``, ``clk_tdec``, ``tdec_data[31:0]``
+     - 37
+     - x 804.96 to 1,031.04
+   * - south
+     - Metal4
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``rst_reg_n``, ``clk_reg``, ``csr_irq``, then the AXI4-Lite channels AW, W, B, AR and R
+     - 128
+     - x 809.28 to 1,812.00
+
+The bus bits of each group are placed from bit 0 upwards. The LEF gives the exact place of every pin. Each port's function is given in the interface specification (Vistula-PDCCH interface).
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - Pin
+     - Layer
+     - Straps
+     - Width
+     - x of the straps' left edges
+     - y
+   * - VDD
+     - TopMetal1
+     - 22
+     - 2.20 um
+     - 68.98 to 1,748.98, every 80 um
+     - 11.12 to 1,221.16
+   * - VSS
+     - TopMetal1
+     - 23
+     - 2.20 um
+     - 28.98 to 1,788.98, every 80 um
+     - 10.71 to 1,221.57
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Relation
+   * - ``clk_core``
+     - 8.333 ns
+     - main clock
+   * - ``clk_reg``
+     - 16.666 ns
+     - divided by two from the source of clk_core outside the block, rising edges aligned with those of clk_core at the pins
+   * - ``clk_tdec``
+     - 10.0 ns
+     - asynchronous to both
+
+Every port budget is measured from the clock's arrival at the block's registers, not at its pin. Balance each clock pin of the block so that its registers see an edge together with your registers of the same clock, which means that the pin is reached earlier than your registers by the block's insertion delay. The insertion delay below is the midpoint of the model's minimum and maximum clock tree path. The minimum of clk_core is set by the SRAM clock pins, which lead the flops on purpose (see below), so do not balance to it.
+
+.. list-table:: Insertion delay from the timing models, R11 (ns, midpoint and range)
+   :header-rows: 1
+
+   * - Clock
+     - Base, slow
+     - Base, fast
+     - Final, slow
+     - Final, fast
+   * - clk_core
+     - 2.998 (2.400 to 3.596)
+     - 1.250 (0.983 to 1.517)
+     - 3.229 (2.570 to 3.888)
+     - 1.327 (1.058 to 1.596)
+   * - clk_reg
+     - 3.290 (3.180 to 3.400)
+     - 1.338 (1.286 to 1.390)
+     - 3.494 (3.361 to 3.627)
+     - 1.407 (1.348 to 1.466)
+   * - clk_tdec
+     - 1.083 (0.976 to 1.191)
+     - 0.454 (0.401 to 0.508)
+     - 1.156 (1.016 to 1.296)
+     - 0.471 (0.415 to 0.527)
+
+.. list-table:: Clock pin capacitance from the timing models, R11 (pF)
+   :header-rows: 1
+
+   * - Clock
+     - Base, slow
+     - Base, fast
+     - Final, slow
+     - Final, fast
+   * - clk_core
+     - 0.2129
+     - 0.1682
+     - 0.1688
+     - 0.1294
+   * - clk_reg
+     - 0.0148
+     - 0.0141
+     - 0.0163
+     - 0.0152
+   * - clk_tdec
+     - 0.0827
+     - 0.0769
+     - 0.1066
+     - 0.0937
+
+Skew between clk_core and clk_reg
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Paths between clk_core and clk_reg are timed with both edges aligned at the pins, so any skew between the two pins adds to them directly. A later clk_reg eats into the hold slack from clk_core to clk_reg and the setup slack from clk_reg to clk_core, and an earlier clk_reg eats into the other two. The worst slacks of those paths (build/REV/views/clock_crossings_CORNER.rpt) therefore bound the skew that you may leave between the two pins. The slacks already contain the block's 250 ps setup and 50 ps hold uncertainty.
+
+.. list-table:: Skew allowed at the pins, clk_reg against clk_core, R11 (ns)
+   :header-rows: 1
+
+   * - Revision and corner
+     - clk_reg later by at most
+     - clk_reg earlier by at most
+   * - base, slow
+     - 0.380
+     - 0.669
+   * - base, fast
+     - 0.102
+     - 0.140
+   * - final, slow
+     - 0.149
+     - 0.743
+   * - final, fast
+     - 0.085
+     - 0.178
+
+To serve both revisions, keep clk_reg between 0.140 ns earlier and 0.085 ns later than clk_core at the pins. Inside the block, the clk_reg registers' mean latency is held within 0.1 ns of the clk_core mean at both corners (``make check-clocks``: +0.048 and +0.062 ns in the base revision, +0.021 and +0.028 ns in the final one, R11).
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The SRAM clock pins are driven about 0.7 ns ahead of the flops around them at the slow corner, because the SRAMs' data-in hold is 1.05 ns there. This is internal to the block and needs nothing from you, but it is why the model's minimum clock tree path of clk_core lies some 0.6 ns below its midpoint. ``make check-clocks`` found the SRAM clocks 0.543 to 0.877 ns ahead in the base revision and 0.591 to 0.914 ns in the final one (R11, slow corner).
+
+Port budgets
+------------
+
+The block leaves the budgets below to the logic outside it, against the clock at its registers. ``make check-port-budgets`` holds each port of the Liberty models to them: the model's setup at the pin plus the budget, the insertion delay and 250 ps uncertainty must fit the period, and so must the clock-to-output delay at 10 fF less the insertion delay, plus the budget and the uncertainty. Hold is judged with the minimum budget of 0 and 50 ps uncertainty. The slack columns give the worst port of each interface.
+
+.. list-table:: Port budgets and the models' worst slack, R11 (ns)
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Budget
+     - Base setup, slow
+     - Final setup, slow
+     - Base hold, fast
+     - Final hold, fast
+   * - REG link inputs
+     - clk_core
+     - 3.3 in
+     - 1.440
+     - 1.262
+     - 0.202
+     - 0.297
+   * - ``demap_ready``
+     - clk_core
+     - 3.3 out
+     - 3.695
+     - 3.857
+     -
+     -
+   * - subframe strobe, ``sf_sfn``, ``sf_subframe``
+     - clk_core
+     - 4.5 in
+     - 1.820
+     - 1.559
+     - 0.305
+     - 0.283
+   * - DCI link outputs
+     - clk_core
+     - 4.2 out
+     - 0.441
+     - 0.421
+     -
+     -
+   * - ``dci_ready``
+     - clk_core
+     - 4.2 in
+     - 2.456
+     - 2.249
+     - 0.288
+     - 0.289
+   * - MTCH stream outputs
+     - clk_core
+     - 3.8 out
+     - 2.626
+     - 2.774
+     -
+     -
+   * - ``mtch_tready``
+     - clk_core
+     - 3.8 in
+     - 2.879
+     - 2.943
+     - 0.227
+     - 0.242
+   * - MCH link inputs
+     - clk_tdec
+     - 4.0 in
+     - 2.268
+     - 2.710
+     - 0.128
+     - 0.120
+   * - ``tdec_ready``
+     - clk_tdec
+     - 4.0 out
+     - 4.068
+     - 4.406
+     -
+     -
+   * - register port inputs
+     - clk_reg
+     - 8.3 in
+     - 3.219
+     - 2.651
+     - 0.232
+     - 0.266
+   * - register port outputs, ``csr_irq``
+     - clk_reg
+     - 8.3 out
+     - 6.597
+     - 6.193
+     -
+     -
+   * - ``scan_in``, ``scan_out`` in the functional mode
+     - chain clock
+     - a quarter of its period, in and out
+     - 4.384
+     - 4.087
+     - 0.227
+     - 0.289
+   * - ``rst_core_n``, ``rst_reg_n``, ``rst_tdec_n``
+     - own clock
+     - 0
+     - 6.593
+     - 6.514
+     -
+     -
+
+The unread inputs (``csr_awaddr[1:0]``, ``csr_araddr[1:0]``, ``csr_wdata[31]``) and the constant outputs (``csr_bresp``, ``csr_rresp``, ``mtch_tuser[1:0]``) have no arcs. ``scan_en`` and ``test_mode`` must be held at 0 in the functional mode and have no budget there.
+
+Resets
+------
+
+Each clock has its own active-low reset, ``rst_core_n``, ``rst_reg_n`` and ``rst_tdec_n``. You may assert a reset at any time, asynchronously, for at least 8 clk_core cycles. Every clock must run while a reset is asserted and for 8 cycles of the slowest clock after its release. Power-on reset asserts all three together.
+
+A reset of clk_core or clk_reg is first taken into the other of these two domains, which stops reading the resetting domain before its registers are cleared. It therefore takes effect at most 8 clk_core cycles after its port falls. ``rst_tdec_n`` takes effect at once. A domain leaves reset 2 edges of its own clock after its port rises, and the first transfer may happen on the third edge. From the moment a reset takes effect until then, every valid and ready output of that domain's ports is low, so no port accepts a transfer while the logic behind it is in reset.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_core_n``
+     - Both REG banks, the DCI queue and the stored PBCH frames are cleared, and ``dci_valid`` falls even in mid-message. The MCH FIFO is emptied on both sides, and ``tdec_ready`` stays low until both sides are out of reset. The first MTCH beat after the release is an abort beat. Registers keep their values.
+   * - ``rst_reg_n``
+     - Every register returns to its reset value, ``csr_irq`` falls and a register transfer in progress is lost. The core keeps working with the reset values of the configuration from the next strobe until software writes the registers again. Events raised meanwhile are reported after the release.
+   * - ``rst_tdec_n``
+     - The MCH FIFO is emptied on both sides and ``tdec_ready`` stays low until both sides are out of reset. An open MTCH SDU is ended with an abort beat. PDCCH and PBCH work goes on.
+
+The interface specification (Vistula-PDCCH interface, section Clocks and resets) gives every case in full.
+
+Scan
+----
+
+The block has full scan in eight chains, each in one clock domain, with no lockup latch. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
+
+.. list-table:: Scan chains, R11 (flops)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Base
+     - Final
+   * - 0 to 5
+     - clk_core
+     - 868 or 869 each
+     - 965 or 966 each
+   * - 6
+     - clk_reg
+     - 338
+     - 639
+   * - 7
+     - clk_tdec
+     - 569
+     - 569
+
+To shift, set ``scan_en`` and ``test_mode`` to 1 and drive all three clocks from their pins at 25 MHz (40 ns). ``scan_en`` selects the chains and opens every clock gate through its test pin. ``test_mode`` bypasses the reset synchronizers, so each reset port reaches its flops directly and must be held inactive through a shift. The shift mode's SDC gives every scan and functional port a quarter of the shift period (10 ns) on the tester's side, in and out. ``make check-scan`` shifts a pattern through every chain of the final database by simulation. It passed on both revisions in run R11. In the functional mode both pins must be held at 0.
+
+Power
+-----
+
+The block's grid has Metal1 rails, horizontal Metal5 straps (1.6 um, every 45.36 um) and the vertical TopMetal1 straps of the supply pins, in VDD and VSS pairs every 80 um. The SRAMs' supply pins are crossed by Metal5 stripes every 28 um, joined to TopMetal1. You join the TopMetal1 straps from your TopMetal2 grid. Feed every strap, with vias along its length, so that the block's drop is what its sign-off measured.
+
+The block keeps its static IR drop within 3% of the supply on each rail at the workload's power, and both revisions passed sign-off's static IR check on that limit in run R11. Your grid's drop adds to this, so your own budget for the supply at the block's pins must leave room for the block's 3%.
+
+.. list-table:: Power of each revision
+   :header-rows: 1
+
+   * - Figure
+     - Revision
+     - Value
+     - Conditions
+     - Run
+   * - workload power
+     - base
+     - 18.37 mW
+     - sign-off's power check: final netlist with its extracted parasitics, the bench's workload run at 120 MHz
+     - R11
+   * - workload power
+     - final
+     - 18.19 mW
+     - as for the base revision
+     - R11
+   * - idle power, standard cells
+     - final
+     - 5.886 mW, 35.8% of the workload's 16.444 mW
+     - ``make check-idle-power``: idle and workload runs of the bench on the routed netlist, typical corner, extracted parasitics, standard cells only
+     - R11
+   * - idle power, standard cells
+     - base
+     - not measured
+     - the idle-power check runs on the final revision only
+     - none
+
+Final revision as a drop-in
+---------------------------
+
+``make check-lef-pins`` compares the two revisions' abstracts and finds the same outline (SIZE 1836.48 BY 1232.28) and all 383 PIN sections identical, the supply pins included (R11). You can therefore swap the final revision into the base revision's place without moving a wire. Its timing is not the same, though. Read its own models and SDC, and balance its clocks to its own insertion delays, which are about 0.23 ns longer at the slow corner (clk_core 3.229 against 2.998 ns). Its skew allowance between clk_core and clk_reg is the tighter one (0.085 ns).
+
+Checks of the views
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it checks
+     - Result, R11
+   * - ``make check-lef-pins``
+     - outline and PIN sections of the two abstracts, compared as the database pin comparison does
+     - pass, 383 pins identical
+   * - ``make REV=base check-port-budgets`` (and final)
+     - every port of both models against its budget, as above
+     - pass, 564 checks on 70 port classes at each corner of each revision
+   * - ``make REV=base check-views-read`` (and final)
+     - the LEF read by OpenROAD, each Liberty model by OpenSTA and Yosys, each SDC by OpenSTA with the netlist and the slow extraction, and the functional slacks against those of the session that wrote the slow model
+     - pass, no warning or error from any reader on either revision, setup +0.303 and +0.286 ns, hold +0.066 and +0.060 ns
+   * - ``make check-lef-pins-bad``, ``check-port-budgets-bad``, ``check-views-read-bad``
+     - each check on a broken copy: dci_valid moved to Metal4, a setup of 6 ns on demap_data[0], clk_core on Metal9
+     - each fails on the broken item, as it must
+
+A warning that a reader prints fails ``make check-views-read`` unless the check's own list names it with a reason. The list is empty, because no reader prints a warning on these views.
+
+Open items
+----------
+
+- The final revision's idle standard-cell power is 35.8% of the workload's against the specification's 15% (R11). The base revision's idle power has not been measured.
+- The IR-drop figure behind the passed check is not in the run record of R11, only its verdict.
+- The timing models leave out the block's derates and uncertainty and have no power data, and there is no model of the shift mode.
+- The integration SDC names register pins inside the block, so it applies with the netlist, not with a timing model alone.
+- All views here come from the R11 databases. They will be rebuilt with the next layouts, and every figure above changes with them.
