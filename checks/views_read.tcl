@@ -120,10 +120,10 @@ if {![regexp {worst slack max (\S+)} $text -> model_setup] || ![regexp {worst sl
     fail "$log gives no worst slacks"
 }
 if {abs($setup - $model_setup) > 0.001 || abs($hold - $model_hold) > 0.001} {
-    puts "views_read: FAIL integration constraints give setup $setup and hold $hold ns, the signed-off ones $model_setup and $model_hold ns"
+    puts "views_read: FAIL integration constraints give setup $setup and hold $hold ns, the model session $model_setup and $model_hold ns"
     set failed 1
 } else {
-    puts "views_read: integration constraints give the signed-off slacks, setup $setup and hold $hold ns at the slow corner"
+    puts "views_read: integration constraints give the model session's slacks, setup $setup and hold $hold ns at the slow corner"
 }
 
 foreach {tool pattern reason} $expected {
