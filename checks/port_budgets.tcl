@@ -9,7 +9,7 @@ foreach file [list $liberty $sdc $configuration] {
 }
 
 # Read pins and arcs of the model
-# Each arc is {related type values}, where values holds every number of its tables.
+# Each arc is {related type tables indices}, and each of its tables {values indices}.
 set channel [open $liberty]
 set lines [split [read $channel] \n]
 close $channel
@@ -54,7 +54,7 @@ if {![dict size $pins]} { fail "no pin in $liberty" }
 if {![string is double -strict $area] || $area <= 0} { fail "$liberty gives no area" }
 puts [format "port_budgets: %s, %d pins, area %.0f um2" $liberty [dict size $pins] $area]
 
-# Give the worst value of an arc's tables, each table taken at the load
+# Look a table up at the load, and give the worst of an arc's tables
 proc table_value {table load} {
     lassign $table values indices
     if {[llength $values] == 1} { return [lindex $values 0] }
@@ -209,6 +209,9 @@ foreach kind {input output} {
         lassign $entry pattern clock side value
         foreach port [matching $pattern] {
             if {[dict get $pins $port direction] ne $kind} { fail "$port has an $kind budget but is an [dict get $pins $port direction] of the model" }
+            if {[dict exists $budgets $port clock] && [dict get $budgets $port clock] ne $clock} {
+                fail "$port has budgets against [dict get $budgets $port clock] and $clock"
+            }
             dict set budgets $port clock $clock
             dict set budgets $port $side $value
         }
@@ -226,7 +229,6 @@ foreach pattern [dict get $recorded cased] { lappend cased {*}[matching $pattern
 # The budgets are measured from the clock at the block's registers, which the clock reaches at the
 # model's insertion delay after its pin, taken midway between the minimum and maximum tree path.
 set failed 0
-set judged 0
 set worst [dict create]
 foreach port [lsort -dictionary [dict keys $pins]] {
     set direction [dict get $pins $port direction]
