@@ -30,8 +30,8 @@ set channel [open constraints/$mode.sdc]
 set text [read $channel]
 close $channel
 set helper "# Built clock trees\n# The block's clock trees are built, so its clocks are propagated.\nset ::clock_tree_built 1\n\n# Budget reference\n"
-append helper "# Each port budget is measured from the clock arrival at one register, the one nearest its\n"
-append helper "# clock's mean insertion delay at both corners, as the block is signed off.\n"
+append helper "# Each port budget is measured from the clock arrival at one register, the one that the sign-off\n"
+append helper "# helper finds nearest its clock's mean insertion delay at both corners.\n"
 append helper "set reference_pins \{\n"
 dict for {clock pin} $references {
     append helper "    $clock \{$pin\}\n"
