@@ -480,9 +480,9 @@ The block keeps its static IR drop within 3% of the supply on each rail at the w
      - R11
    * - idle power, standard cells
      - base
-     - not measured
-     - the idle-power check runs on the final revision only
-     - none
+     - 6.020 mW, 36.1% of the workload's 16.655 mW
+     - the idle-power check's script (checks/idle_power.tcl) on the base revision's database, conditions as for the final revision
+     - R11
 
 Final revision as a drop-in
 ---------------------------
@@ -516,7 +516,7 @@ A warning that a reader prints fails ``make check-views-read`` unless the check'
 Open items
 ----------
 
-- The final revision's idle standard-cell power is 35.8% of the workload's against the specification's 15% (R11). The base revision's idle power has not been measured.
+- The idle standard-cell power is 35.8% of the workload's in the final revision and 36.1% in the base one, against the specification's 15% (R11). Nearly all of it is the ungated part of the clock trees.
 - The IR-drop figure behind the passed check is not in the run record of R11, only its verdict.
 - The timing models leave out the block's derates and uncertainty and have no power data, and there is no model of the shift mode.
 - The integration SDC names register pins inside the block, so it applies with the netlist, not with a timing model alone.
