@@ -134,6 +134,67 @@ proc free_delay_before {inst goal measure prefix} {
     return $added
 }
 
+# Move each root gate's latency padding below the gate
+# The builder pads the smaller gated trees with delay buffers above their root gates, which toggle
+# on every edge. Each gate is hung on the root buffer's net instead, and delay cells after the gate
+# restore the arrival at its loads, so the padding stops with the gate.
+set root_net ""
+foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set root_net [[[$iterm getInst] findITerm X] getNet]
+    }
+}
+if {$root_net eq ""} {
+    stage_fail "no root buffer on clk_core"
+}
+set free_target [dict create]
+set gate_targets [dict create]
+foreach inst [$block getInsts] {
+    if {![string match u_clock_reset.u_gate_*.u_cell [$inst getName]]} continue
+    set pins {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        dict set free_target $pin [arrival $pin]
+        lappend pins $pin
+    }
+    dict set gate_targets $inst $pins
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $root_net
+}
+
+# Take out the buffers left without loads
+set removed_padding 0
+set pruning 1
+while {$pruning} {
+    set pruning 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+        set loads 0
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$loads || [llength [$output getBTerms]]} continue
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed_padding
+        set pruning 1
+    }
+}
+estimate_parasitics -placement
+
+set padding 0
+dict for {gate pins} $gate_targets {
+    set box [$gate getBBox]
+    incr padding [add_delay [[$gate findITerm GCLK] getNet] [$box xMax] [$box yMin] 0.0 [list free_error $pins] \
+        [string map {.u_cell {}} [$gate getName]]_padding]
+}
+puts [format "cts: root gates on %s, %d padding buffers above them removed, %d delay cells below them, arrival error %.3f ns at most" \
+    [$root_net getName] $removed_padding $padding [free_error [concat {*}[dict values $gate_targets]]]]
+
 set free_report [open $reports/cts_free_branch.rpt w]
 puts $free_report "Free-running branches at the slow corner, placement parasitics"
 puts $free_report [format "%-9s %6s %6s %7s %7s %6s %8s %8s %8s" clock sinks leaves regions removed delay "err min" "err max" "|err|avg"]
