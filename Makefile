@@ -38,7 +38,7 @@ synth:
 	$(call stage,synth,flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES),$(YOSYS) -c flow/synth.tcl)
 
 floorplan: synth
-	$(call stage,floorplan,flow/setup.tcl flow/floorplan.tcl flow/pins.tcl $(BUILD)/synth.v,$(RUN_OPENROAD) flow/floorplan.tcl)
+	$(call stage,floorplan,flow/setup.tcl flow/floorplan.tcl flow/macro_plan.tcl flow/pins.tcl $(BUILD)/synth.v,$(RUN_OPENROAD) flow/floorplan.tcl)
 
 scan: floorplan
 	$(call stage,scan,flow/setup.tcl flow/scan.tcl $(BUILD)/2_floorplan.odb,$(RUN_OPENROAD) flow/scan.tcl)

@@ -62,15 +62,7 @@ if {[file exists $scan_database]} {
 }
 
 # SRAM places and orientations as planned, in core um
-set macro_plan {
-    u_rb0      R0    0.0   1018.26
-    u_rb1      R0 1031.84   1018.26
-    u_rb2      MX    0.0    614.36
-    u_rb3      MX 1031.84    614.36
-    u_cb_ram   R0    0.0    540.00
-    u_surv_ram MX    0.0      0.0
-    u_pbch_ram R0 1031.84    485.58
-}
+source [file join [file dirname [info script]] macro_plan.tcl]
 set macros [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -119,12 +111,9 @@ foreach wrapper [lsort [dict keys $macros]] {
     dict unset strips [expr {$pins_low ? "bottom" : "top"}]
     set missing {}
     dict for {edge strip} $strips {
-        lassign $strip x1 y1 x2 y2
-        set x1 [expr {max($x1, [$core xMin])}]
-        set y1 [expr {max($y1, [$core yMin])}]
-        set x2 [expr {min($x2, [$core xMax])}]
-        set y2 [expr {min($y2, [$core yMax])}]
-        if {$x2 <= $x1 || $y2 <= $y1} continue
+        set clipped [clip_to_core $core $strip]
+        if {![llength $clipped]} continue
+        lassign $clipped x1 y1 x2 y2
         if {![covered $block $x1 $y1 $x2 $y2]} { lappend missing $edge }
     }
     judge [expr {![llength $missing]}] "keep-outs $wrapper" \

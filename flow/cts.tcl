@@ -376,12 +376,7 @@ puts [format "cts: after repair, setup WNS %.3f ns, hold WNS %.3f ns" [worst_sla
 # Legalize
 detailed_placement
 optimize_mirroring
-utl::teeStringBegin
-check_placement -verbose
-set placement_log [utl::teeStringEnd]
-if {[regexp {\[(WARNING|ERROR) DPL-\d+\][^\n]*} $placement_log problem]} {
-    stage_fail "check_placement: $problem"
-}
+check_legal ""
 puts "cts: check_placement clean"
 estimate_parasitics -placement
 report_design_area

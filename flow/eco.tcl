@@ -7,28 +7,6 @@ source [file join [file dirname [info script]] setup.tcl]
 set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "6_eco_start"}]
 set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "6_eco"}]
 set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
-read_db $build/$eco_in.odb
-source $flow_dir/rc.tcl
-set_routing_layers -signal $signal_layers
-set_dont_use $dont_use
-# No scan flop changes size, so the chains and the frozen flop names stay as placed
-set_dont_use [get_lib_cells sg13g2_sdf*]
-set db [ord::get_db]
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-
-# Read the extraction of the routed design, made in a session of its own
-# Extraction drops the router's pin patches from the wires in memory, which the detailed router
-# then refuses (DRT-1010), so it never runs ahead of routing in this session. Placement estimates
-# come first, so that every net that repair changes is estimated again, and the extraction
-# then stands for every net that it leaves alone.
-source $flow_dir/extract.tcl
-estimate_parasitics -placement
-foreach corner $corners {
-    read_spef -corner $corner $build/${eco_in}_$corner.spef
-}
-
 source $flow_dir/eco_common.tcl
 source $flow_dir/clock_split.tcl
 set summary [open $reports/${eco_out}_summary.rpt w]

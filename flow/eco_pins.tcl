@@ -6,23 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
 set eco_mode func
-read_db $build/$eco_in.odb
-source $flow_dir/rc.tcl
-set_routing_layers -signal $signal_layers
-set_dont_use $dont_use
-set_dont_use [get_lib_cells sg13g2_sdf*]
-set db [ord::get_db]
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-source $flow_dir/extract.tcl
 source $flow_dir/eco_common.tcl
-
-# Read the extraction over placement estimates, so that changed nets are estimated again
-estimate_parasitics -placement
-foreach corner $corners {
-    read_spef -corner $corner $build/${eco_in}_$corner.spef
-}
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set summary [open $reports/${eco_out}_summary.rpt w]

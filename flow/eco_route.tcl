@@ -15,12 +15,7 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
-utl::teeStringBegin
-check_placement -verbose
-set placement_log [utl::teeStringEnd]
-if {[regexp {\[(WARNING|ERROR) DPL-\d+\][^\n]*} $placement_log problem]} {
-    stage_fail "check_placement after the ECO: $problem"
-}
+check_legal "after the ECO"
 
 # Take up the wires of every net whose pins changed or moved
 set changed_insts 0

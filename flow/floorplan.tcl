@@ -42,16 +42,7 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # Place the SRAMs
-# Lower-left corners are in core um. Orientation turns each pin edge towards its logic.
-set macro_plan {
-    u_rb0      R0    0.0   1018.26
-    u_rb1      R0 1031.84   1018.26
-    u_rb2      MX    0.0    614.36
-    u_rb3      MX 1031.84    614.36
-    u_cb_ram   R0    0.0    540.00
-    u_surv_ram MX    0.0      0.0
-    u_pbch_ram R0 1031.84    485.58
-}
+source $flow_dir/macro_plan.tcl
 set planned [lmap {wrapper orient x y} $macro_plan {set wrapper}]
 set macros [dict create]
 foreach inst [$block getInsts] {
@@ -121,12 +112,9 @@ foreach wrapper $names {
         top    [list [expr {[$box xMin] - $halo}] [$box yMax] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]]
     dict unset strips $pin_edge
     dict for {edge strip} $strips {
-        lassign $strip x1 y1 x2 y2
-        set x1 [expr {max($x1, [$core xMin])}]
-        set y1 [expr {max($y1, [$core yMin])}]
-        set x2 [expr {min($x2, [$core xMax])}]
-        set y2 [expr {min($y2, [$core yMax])}]
-        if {$x2 <= $x1 || $y2 <= $y1} continue
+        set clipped [clip_to_core $core $strip]
+        if {![llength $clipped]} continue
+        lassign $clipped x1 y1 x2 y2
         odb::dbBlockage_create $block $x1 $y1 $x2 $y2
     }
     puts "floorplan: $wrapper pins face $pin_edge, keep-outs on [join [dict keys $strips] {, }]"

@@ -13,13 +13,18 @@ if {[regexp {\[(WARNING|ERROR) STA-\d+\][^\n]*} $sdc_log problem]} {
     stage_fail "constraints/func.sdc: $problem"
 }
 
-# Check the constraints
-utl::teeStringBegin
-set setup_clean [check_setup -verbose]
-set setup_log [utl::teeStringEnd]
-if {!$setup_clean || [string trim $setup_log] ne ""} {
-    stage_fail "check_setup found problems"
+# Stop on anything that check_setup reports
+proc require_clean_setup {problem} {
+    utl::teeStringBegin
+    set setup_clean [check_setup -verbose]
+    set setup_log [utl::teeStringEnd]
+    if {!$setup_clean || [string trim $setup_log] ne ""} {
+        stage_fail "check_setup found $problem"
+    }
 }
+
+# Check the constraints
+require_clean_setup problems
 puts "place: check_setup clean"
 
 # Buffer the ports
@@ -52,12 +57,7 @@ repair_design
 # Legalize
 detailed_placement
 optimize_mirroring
-utl::teeStringBegin
-check_placement -verbose
-set placement_log [utl::teeStringEnd]
-if {[regexp {\[(WARNING|ERROR) DPL-\d+\][^\n]*} $placement_log problem]} {
-    stage_fail "check_placement: $problem"
-}
+check_legal ""
 puts "place: check_placement clean"
 
 # Check every supply, now that cells sit on the rails
@@ -71,12 +71,7 @@ puts "place: every supply pin reaches the grid"
 # Check for unconstrained endpoints, with the test inputs held as in the constraints
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-utl::teeStringBegin
-set setup_clean [check_setup -verbose]
-set setup_log [utl::teeStringEnd]
-if {!$setup_clean || [string trim $setup_log] ne ""} {
-    stage_fail "check_setup found unconstrained endpoints or other problems"
-}
+require_clean_setup "unconstrained endpoints or other problems"
 puts "place: no unconstrained endpoint"
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt

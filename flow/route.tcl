@@ -109,22 +109,12 @@ if {[worst_slack -max] < $setup_limit} {
 
 # Repair antennas on the global routes
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-utl::teeStringBegin
-check_placement -verbose
-set placement_log [utl::teeStringEnd]
-if {[regexp {\[(WARNING|ERROR) DPL-\d+\][^\n]*} $placement_log problem]} {
-    stage_fail "check_placement after antenna repair: $problem"
-}
+check_legal "after antenna repair"
 
 # Fill the rows
 # Plain fill cells only, because the kit's decap cells can break Metal1 spacing.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-utl::teeStringBegin
-check_placement -verbose
-set placement_log [utl::teeStringEnd]
-if {[regexp {\[(WARNING|ERROR) DPL-\d+\][^\n]*} $placement_log problem]} {
-    stage_fail "check_placement after fill: $problem"
-}
+check_legal "after fill"
 global_connect
 
 # Route in detail

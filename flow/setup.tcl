@@ -23,6 +23,16 @@ proc stage_fail {message} {
     exit 1
 }
 
+# Stop on any legality problem that check_placement reports
+proc check_legal {context} {
+    utl::teeStringBegin
+    check_placement -verbose
+    set placement_log [utl::teeStringEnd]
+    if {[regexp {\[(WARNING|ERROR) DPL-\d+\][^\n]*} $placement_log problem]} {
+        stage_fail "[string trim "check_placement $context"]: $problem"
+    }
+}
+
 # Read the timing views of each corner
 # A report session names one corner, as sign-off times them one at a time.
 set corner_views {

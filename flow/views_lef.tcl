@@ -1,9 +1,5 @@
 # Abstract view
-source [file join [file dirname [info script]] setup.tcl]
-set views $build/views
-file mkdir $views
-read_db $build/final.odb
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] views_open.tcl]
 
 # Drop the grid's TopMetal1 straps and TopVia1 vias from this session's copy
 # The abstract writer blocks every layer that holds a shape, and TopMetal1 would then be blocked

@@ -1,8 +1,5 @@
 # Netlist and parasitic views
-source [file join [file dirname [info script]] setup.tcl]
-set views $build/views
-file mkdir $views
-read_db $build/final.odb
+source [file join [file dirname [info script]] views_open.tcl]
 
 # Write the netlists without fill, with and without supply pins
 set fill_masters {}

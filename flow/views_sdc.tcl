@@ -1,10 +1,6 @@
 # Integration constraints of one mode
-source [file join [file dirname [info script]] setup.tcl]
-set views $build/views
-file mkdir $views
+source [file join [file dirname [info script]] views_open.tcl]
 set mode $::env(MODE)
-read_db $build/final.odb
-source $platform/setRC.tcl
 
 # Let the sign-off helper choose each clock's reference register at both corners
 foreach corner $corners {

@@ -1,11 +1,6 @@
 # Timing model of one corner
-source [file join [file dirname [info script]] setup.tcl]
-set views $build/views
-file mkdir $views
+source [file join [file dirname [info script]] views_open.tcl]
 set corner $::env(CORNER)
-read_db $build/final.odb
-source $platform/setRC.tcl
-set block [ord::get_db_block]
 
 # Time the functional mode on the sign-off extraction of the corner
 read_spef $build/6_eco_$corner.spef
