@@ -10,7 +10,7 @@ Vistula-PDCCH is one flat hard block in IHP SG13G2 with top module ``vistula_pdc
      - Design file
      - Sign-off configuration
      - Logic cells, specification's estimate
-     - Logic cells, planned (run R14)
+     - Logic cells, planned (run R15)
    * - base
      - designs/vistula_base.json
      - signoff/vistula_base.toml
@@ -25,9 +25,9 @@ Vistula-PDCCH is one flat hard block in IHP SG13G2 with top module ``vistula_pdc
 Planned size
 ------------
 
-The specification's estimate of 29,000 and 31,500 cells was made before the units were written and is low. The planned size is the synthesized count of run R14. Logic cells are mapped cells other than buffers and ties, with flops and clock gates among them, counted per module before flattening (build/REV/reports/synth_cells.rpt). Sign-off's ``synth_cells`` counts every cell of the flattened netlist, buffers and ties included (36,671 and 40,400 in R14), and the locked ``cells`` ceiling of 58,000 and 63,000 is set against that count at twice the estimate, because synthesis settings alone move it by half.
+The specification's estimate of 29,000 and 31,500 cells was made before the units were written and is low. The planned size is the synthesized count of run R15. Logic cells are mapped cells other than buffers and ties, with flops and clock gates among them, counted per module before flattening (build/REV/reports/synth_cells.rpt). Sign-off's ``synth_cells`` counts every cell of the flattened netlist, buffers and ties included (36,671 and 40,400 in R15), and the locked ``cells`` ceiling of 58,000 and 63,000 is set against that count at twice the estimate, because synthesis settings alone move it by half.
 
-.. list-table:: Logic cells by unit, run R14
+.. list-table:: Logic cells by unit, run R15
    :header-rows: 1
 
    * - Unit

@@ -89,3 +89,18 @@ The project's own checks in the same make signoff run:
      - fails as it must: the workload standing for idle gives 100.0%
 
 The idle-power figures are those of run R10 (the workload 16.444 against 16.443 mW). Their cause is analysed in runs/r12_idle_clock.rst.
+
+Outline goal
+------------
+
+The locked limits of both revisions gained a goal on ``die_area_um2`` (2,263,000 to 2,263,100 um2, the die of 1,836.48 x 1,232.28 um fixed at the base RTL freeze). With the lock copied into signoff/, ``signoff run`` was run again on the R11 databases of both revisions from commit eba0366, without ``--record``:
+
+::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... die_area_um2=2.2631e+06 core_area_um2=2.197e+06 cell_area_um2=8.316e+05 ...
+    SIGNOFF PASS vistula_base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS vistula_final: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure equals the R11 run above; the goal is the thirtieth check.
