@@ -53,7 +53,7 @@ lappend sources $netlist
 set image $work/scan_shift.vvp
 file delete -force $image
 puts "scan_shift: compiling $netlist"
-run_tool compile 900 "iverilog -g2012 -DFUNCTIONAL -s scan_shift_tb -o $image [join $sources]"
+run_tool compile 900 "iverilog -g2012 -I $check_dir -DFUNCTIONAL -s scan_shift_tb -o $image [join $sources]"
 if {![file exists $image]} { fail "iverilog wrote no image" }
 
 # Shift every chain

@@ -4,97 +4,40 @@
 
 module scan_shift_tb;
 
-    localparam CHAINS      = 8;
-    localparam PERIOD_NS   = 40.0;
-    localparam MARGIN      = 32;
-    localparam MAX_REPORTS = 5;
-
     // one clock for all three ports, as in scan shift
+    localparam PERIOD_NS = 40.0;
+
     reg shift_clock = 1'b0;
 
     always #(PERIOD_NS / 2) shift_clock = ~shift_clock;
 
-    // inputs
-    reg  [7:0]  scan_in = 8'd0;
-    wire [7:0]  scan_out;
-    wire        demap_ready;
-    wire        dci_valid;
-    wire [63:0] dci_data;
-    wire        dci_last;
-    wire        mtch_tvalid;
-    wire [31:0] mtch_tdata;
-    wire [3:0]  mtch_tkeep;
-    wire        mtch_tlast;
-    wire [4:0]  mtch_tdest;
-    wire [7:0]  mtch_tuser;
-    wire        tdec_ready;
-    wire        csr_awready;
-    wire        csr_wready;
-    wire        csr_bvalid;
-    wire [1:0]  csr_bresp;
-    wire        csr_arready;
-    wire        csr_rvalid;
-    wire [31:0] csr_rdata;
-    wire [1:0]  csr_rresp;
-    wire        csr_irq;
+    wire clk_core   = shift_clock;
+    wire clk_reg    = shift_clock;
+    wire clk_tdec   = shift_clock;
+    wire rst_core_n = 1'b1;
+    wire rst_reg_n  = 1'b1;
+    wire rst_tdec_n = 1'b1;
 
-    vistula_pdcch dut (
-        .clk_core(shift_clock),
-        .rst_core_n(1'b1),
-        .clk_reg(shift_clock),
-        .rst_reg_n(1'b1),
-        .clk_tdec(shift_clock),
-        .rst_tdec_n(1'b1),
-        .demap_valid(1'b0),
-        .demap_ready(demap_ready),
-        .demap_data(64'd0),
-        .demap_index(11'd0),
-        .demap_kind(2'd0),
-        .demap_last(1'b0),
-        .sf_strobe(1'b0),
-        .sf_subframe(4'd0),
-        .sf_sfn(10'd0),
-        .dci_valid(dci_valid),
-        .dci_ready(1'b0),
-        .dci_data(dci_data),
-        .dci_last(dci_last),
-        .mtch_tvalid(mtch_tvalid),
-        .mtch_tready(1'b0),
-        .mtch_tdata(mtch_tdata),
-        .mtch_tkeep(mtch_tkeep),
-        .mtch_tlast(mtch_tlast),
-        .mtch_tdest(mtch_tdest),
-        .mtch_tuser(mtch_tuser),
-        .tdec_valid(1'b0),
-        .tdec_ready(tdec_ready),
-        .tdec_data(32'd0),
-        .tdec_first(1'b0),
-        .tdec_last(1'b0),
-        .csr_awvalid(1'b0),
-        .csr_awready(csr_awready),
-        .csr_awaddr(12'd0),
-        .csr_wvalid(1'b0),
-        .csr_wready(csr_wready),
-        .csr_wdata(32'd0),
-        .csr_wstrb(4'd0),
-        .csr_bvalid(csr_bvalid),
-        .csr_bready(1'b0),
-        .csr_bresp(csr_bresp),
-        .csr_arvalid(1'b0),
-        .csr_arready(csr_arready),
-        .csr_araddr(12'd0),
-        .csr_rvalid(csr_rvalid),
-        .csr_rready(1'b0),
-        .csr_rdata(csr_rdata),
-        .csr_rresp(csr_rresp),
-        .csr_irq(csr_irq),
-        .scan_in(scan_in),
-        .scan_out(scan_out),
-        .scan_en(1'b1),
-        .test_mode(1'b1)
-    );
+    // block under test
+    `include "bench_dut.vh"
+
+    // hold every other input low, with test_mode and scan_en high
+    initial begin
+        {demap_valid, demap_data, demap_index, demap_kind, demap_last} = 0;
+        {sf_strobe, sf_subframe, sf_sfn} = 0;
+        {dci_ready, mtch_tready} = 0;
+        {tdec_valid, tdec_data, tdec_first, tdec_last} = 0;
+        {csr_awvalid, csr_awaddr, csr_wvalid, csr_wdata, csr_wstrb, csr_bready} = 0;
+        {csr_arvalid, csr_araddr, csr_rready} = 0;
+        scan_in   = 8'd0;
+        scan_en   = 1'b1;
+        test_mode = 1'b1;
+    end
 
     // read chain lengths and polarities
+    localparam CHAINS = 8;
+    localparam MARGIN = 32;
+
     integer length [0:CHAINS-1];
     integer inverted [0:CHAINS-1];
     integer longest;
@@ -138,6 +81,8 @@ module scan_shift_tb;
     endfunction
 
     // shift and compare
+    localparam MAX_REPORTS = 5;
+
     integer cycle;
     integer errors [0:CHAINS-1];
     integer unknowns [0:CHAINS-1];

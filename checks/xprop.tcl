@@ -44,7 +44,7 @@ foreach file $sources {
 set image $work/xprop.vvp
 file delete -force $image
 puts "xprop: compiling [llength $sources] files with iverilog -g2012"
-if {[catch {exec iverilog -g2012 -s xprop_tb {*}$defines -o $image {*}$sources 2>@1} message]} {
+if {[catch {exec iverilog -g2012 -I $check_dir -s xprop_tb {*}$defines -o $image {*}$sources 2>@1} message]} {
     puts $message
     fail "iverilog stopped"
 }

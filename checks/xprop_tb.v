@@ -19,112 +19,8 @@ module xprop_tb;
     reg rst_reg_n = 1'b0;
     reg rst_tdec_n = 1'b0;
 
-    // inputs, unknown until driven
-    reg        demap_valid;
-    reg [63:0] demap_data;
-    reg [10:0] demap_index;
-    reg [1:0]  demap_kind;
-    reg        demap_last;
-    reg        sf_strobe;
-    reg [3:0]  sf_subframe;
-    reg [9:0]  sf_sfn;
-    reg        dci_ready;
-    reg        mtch_tready;
-    reg        tdec_valid;
-    reg [31:0] tdec_data;
-    reg        tdec_first;
-    reg        tdec_last;
-    reg        csr_awvalid;
-    reg [11:0] csr_awaddr;
-    reg        csr_wvalid;
-    reg [31:0] csr_wdata;
-    reg [3:0]  csr_wstrb;
-    reg        csr_bready;
-    reg        csr_arvalid;
-    reg [11:0] csr_araddr;
-    reg        csr_rready;
-    reg [7:0]  scan_in;
-    reg        scan_en;
-    reg        test_mode;
-
-    // outputs
-    wire        demap_ready;
-    wire        dci_valid;
-    wire [63:0] dci_data;
-    wire        dci_last;
-    wire        mtch_tvalid;
-    wire [31:0] mtch_tdata;
-    wire [3:0]  mtch_tkeep;
-    wire        mtch_tlast;
-    wire [4:0]  mtch_tdest;
-    wire [7:0]  mtch_tuser;
-    wire        tdec_ready;
-    wire        csr_awready;
-    wire        csr_wready;
-    wire        csr_bvalid;
-    wire [1:0]  csr_bresp;
-    wire        csr_arready;
-    wire        csr_rvalid;
-    wire [31:0] csr_rdata;
-    wire [1:0]  csr_rresp;
-    wire        csr_irq;
-    wire [7:0]  scan_out;
-
-    vistula_pdcch dut (
-        .clk_core(clk_core),
-        .rst_core_n(rst_core_n),
-        .clk_reg(clk_reg),
-        .rst_reg_n(rst_reg_n),
-        .clk_tdec(clk_tdec),
-        .rst_tdec_n(rst_tdec_n),
-        .demap_valid(demap_valid),
-        .demap_ready(demap_ready),
-        .demap_data(demap_data),
-        .demap_index(demap_index),
-        .demap_kind(demap_kind),
-        .demap_last(demap_last),
-        .sf_strobe(sf_strobe),
-        .sf_subframe(sf_subframe),
-        .sf_sfn(sf_sfn),
-        .dci_valid(dci_valid),
-        .dci_ready(dci_ready),
-        .dci_data(dci_data),
-        .dci_last(dci_last),
-        .mtch_tvalid(mtch_tvalid),
-        .mtch_tready(mtch_tready),
-        .mtch_tdata(mtch_tdata),
-        .mtch_tkeep(mtch_tkeep),
-        .mtch_tlast(mtch_tlast),
-        .mtch_tdest(mtch_tdest),
-        .mtch_tuser(mtch_tuser),
-        .tdec_valid(tdec_valid),
-        .tdec_ready(tdec_ready),
-        .tdec_data(tdec_data),
-        .tdec_first(tdec_first),
-        .tdec_last(tdec_last),
-        .csr_awvalid(csr_awvalid),
-        .csr_awready(csr_awready),
-        .csr_awaddr(csr_awaddr),
-        .csr_wvalid(csr_wvalid),
-        .csr_wready(csr_wready),
-        .csr_wdata(csr_wdata),
-        .csr_wstrb(csr_wstrb),
-        .csr_bvalid(csr_bvalid),
-        .csr_bready(csr_bready),
-        .csr_bresp(csr_bresp),
-        .csr_arvalid(csr_arvalid),
-        .csr_arready(csr_arready),
-        .csr_araddr(csr_araddr),
-        .csr_rvalid(csr_rvalid),
-        .csr_rready(csr_rready),
-        .csr_rdata(csr_rdata),
-        .csr_rresp(csr_rresp),
-        .csr_irq(csr_irq),
-        .scan_in(scan_in),
-        .scan_out(scan_out),
-        .scan_en(scan_en),
-        .test_mode(test_mode)
-    );
+    // block under test, every other input unknown until driven
+    `include "bench_dut.vh"
 
     // generate clocks
     // clk_reg toggles on every rising clk_core edge, so its rising edges line up with clk_core's.
@@ -201,38 +97,21 @@ module xprop_tb;
     // drive handshakes, strobe and test inputs idle
     task drive_controls_idle;
         begin
-            demap_valid = 1'b0;
-            sf_strobe   = 1'b0;
-            dci_ready   = 1'b1;
-            mtch_tready = 1'b1;
-            tdec_valid  = 1'b0;
-            csr_awvalid = 1'b0;
-            csr_wvalid  = 1'b0;
-            csr_bready  = 1'b1;
-            csr_arvalid = 1'b0;
-            csr_rready  = 1'b1;
-            scan_en     = 1'b0;
-            test_mode   = 1'b0;
+            {demap_valid, sf_strobe, tdec_valid} = 3'b000;
+            {csr_awvalid, csr_wvalid, csr_arvalid} = 3'b000;
+            {dci_ready, mtch_tready, csr_bready, csr_rready} = 4'b1111;
+            {scan_en, test_mode} = 2'b00;
         end
     endtask
 
     // drive payload inputs idle
     task drive_data_idle;
         begin
-            demap_data  = 64'd0;
-            demap_index = 11'd0;
-            demap_kind  = 2'd0;
-            demap_last  = 1'b0;
-            sf_subframe = 4'd0;
-            sf_sfn      = 10'd0;
-            tdec_data   = 32'd0;
-            tdec_first  = 1'b0;
-            tdec_last   = 1'b0;
-            csr_awaddr  = 12'd0;
-            csr_wdata   = 32'd0;
-            csr_wstrb   = 4'd0;
-            csr_araddr  = 12'd0;
-            scan_in     = 8'd0;
+            {demap_data, demap_index, demap_kind, demap_last} = 0;
+            {sf_subframe, sf_sfn} = 0;
+            {tdec_data, tdec_first, tdec_last} = 0;
+            {csr_awaddr, csr_wdata, csr_wstrb, csr_araddr} = 0;
+            scan_in = 8'd0;
         end
     endtask
 
