@@ -23,3 +23,16 @@ proc run_tool {name seconds command {echo 1}} {
     }
     return $lines
 }
+
+# Read a netlist in OpenROAD on the platform's LEF and link it
+proc read_netlist {netlist} {
+    global platform macro_masters design
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    foreach master $macro_masters {
+        read_lef $platform/lef/$master.lef
+    }
+    read_verilog $netlist
+    link_design $design
+    return [ord::get_db_block]
+}

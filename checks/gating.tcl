@@ -1,27 +1,17 @@
 # Share of flops behind a clock gate
 set ::env(CORNER) slow
 source [file join [file dirname [info script]] .. flow setup.tcl]
-
-proc check_fail {message} {
-    puts "gating: FAIL $message"
-    exit 1
-}
+set check gating
+source [file join [file dirname [info script]] common.tcl]
 
 # Read the netlist
 set netlist $build/synth.v
 if {[info exists ::env(NETLIST)] && $::env(NETLIST) ne ""} {
     set netlist $::env(NETLIST)
 }
-if {![file readable $netlist]} { check_fail "no netlist at $netlist" }
+if {![file readable $netlist]} { fail "no netlist at $netlist" }
 puts "gating: reading $netlist"
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach master $macro_masters {
-    read_lef $platform/lef/$master.lef
-}
-read_verilog $netlist
-link_design $design
-set block [ord::get_db_block]
+set block [read_netlist $netlist]
 
 # Walk back from a clock pin to its port
 # Returns the port (or the first cell that is neither a buffer, an inverter nor a clock gate),
@@ -75,7 +65,7 @@ foreach inst [$block getInsts] {
     if {$gates > 0} { dict incr gated $root }
     if {$fine_on_path > 0} { dict incr fine $root }
 }
-if {$flop_count == 0} { check_fail "the netlist has no flops" }
+if {$flop_count == 0} { fail "the netlist has no flops" }
 puts "gating: $flop_count flops, $root_gates root gates in u_clock_reset, $fine_gates fine gates"
 
 # Report each clock
@@ -95,6 +85,6 @@ puts [format "gating: %d of %d flops behind a clock gate, %.1f%% against a limit
     $all_gated $flop_count [expr {100.0 * $share}] [expr {100.0 * $limit}]]
 
 if {$share < $limit} {
-    check_fail [format "%.1f%% of flops are gated, under %.0f%%" [expr {100.0 * $share}] [expr {100.0 * $limit}]]
+    fail [format "%.1f%% of flops are gated, under %.0f%%" [expr {100.0 * $share}] [expr {100.0 * $limit}]]
 }
 puts "gating: PASS"

@@ -1,18 +1,13 @@
 # Netlist without its fine clock gates
 set ::env(CORNER) slow
 source [file join [file dirname [info script]] .. flow setup.tcl]
+set check ungate
+source [file join [file dirname [info script]] common.tcl]
 
 # Read the netlist
 set netlist $::env(NETLIST)
 set output $::env(UNGATED_NETLIST)
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach master $macro_masters {
-    read_lef $platform/lef/$master.lef
-}
-read_verilog $netlist
-link_design $design
-set block [ord::get_db_block]
+set block [read_netlist $netlist]
 
 # Replace every gate outside u_clock_reset by a direct connection
 set removed 0
