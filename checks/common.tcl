@@ -6,11 +6,12 @@ proc fail {message} {
     exit 1
 }
 
-# Run a tool with a time limit in seconds, logging its output
-# Its lines are passed through, the tool's INFO messages aside, unless echo is 0.
-proc run_tool {name seconds command {echo 1}} {
-    set log [open $::work/$name.log w]
-    set pipe [open "|timeout $seconds $command 2>@1" r]
+# Copy a tool's output from its pipe into a log
+# The lines go into the caller's variable, and are passed through, the tool's INFO
+# messages aside, when echo is 1. Returns 0 when the tool ended with an error or timed out.
+proc read_output {pipe path lines_name {echo 0}} {
+    upvar $lines_name lines
+    set log [open $path w]
     set lines {}
     while {[gets $pipe line] >= 0} {
         puts $log $line
@@ -18,7 +19,13 @@ proc run_tool {name seconds command {echo 1}} {
         lappend lines $line
     }
     close $log
-    if {[catch {close $pipe} message]} {
+    return [expr {![catch {close $pipe}]}]
+}
+
+# Run a tool with a time limit in seconds, logging its output
+proc run_tool {name seconds command {echo 1}} {
+    set pipe [open "|timeout $seconds $command 2>@1" r]
+    if {![read_output $pipe $::work/$name.log lines $echo]} {
         fail "$name ended with an error or ran out of time (log in $::work/$name.log)"
     }
     return $lines

@@ -77,15 +77,7 @@ foreach {role run} $runs {
     dict set pipes $role [open "|sh -c {cd $folder && timeout 3600 $binary +test=$run +period_ns=$period} 2>@1" r]
 }
 foreach {role run} $runs {
-    set pipe [dict get $pipes $role]
-    set log [open $work/run_$role.log w]
-    set lines {}
-    while {[gets $pipe line] >= 0} {
-        puts $log $line
-        lappend lines $line
-    }
-    close $log
-    if {[catch {close $pipe}]} {
+    if {![read_output [dict get $pipes $role] $work/run_$role.log lines]} {
         fail "the run +test=$run ended with an error or ran out of time (log in $work/run_$role.log)"
     }
     if {[lindex [lsearch -all -inline -not -regexp $lines {^(- |\s*$)}] end] ne "BENCH PASS"} {

@@ -27,15 +27,8 @@ set failed 0
 set seen {}
 proc judge {tool name log seconds command} {
     global expected failed seen work
-    set channel [open $work/$log.log w]
     set pipe [open "|timeout $seconds $command 2>@1" r]
-    set lines {}
-    while {[gets $pipe line] >= 0} {
-        puts $channel $line
-        lappend lines $line
-    }
-    close $channel
-    if {[catch {close $pipe}]} {
+    if {![read_output $pipe $work/$log.log lines]} {
         puts "views_read: FAIL $name exited with an error or ran out of time (log in $work/$log.log)"
         set failed 1
     }
