@@ -225,6 +225,16 @@ foreach pattern [dict get $recorded hold_free] {
 set cased {}
 foreach pattern [dict get $recorded cased] { lappend cased {*}[matching $pattern] }
 
+# Report a port without the arc that its budget needs, which fails unless sign-off allows it
+proc missing_arc {port clock arc allowance description} {
+    if {$port in [dict get $::allowed $allowance]} {
+        puts "port_budgets: $port has no arc, $description that sign-off allows"
+    } else {
+        puts "port_budgets: FAIL $port has a budget against $clock but no $arc arc"
+        set ::failed 1
+    }
+}
+
 # Judge every port
 # The budgets are measured from the clock at the block's registers, which the clock reaches at the
 # model's insertion delay after its pin, taken midway between the minimum and maximum tree path.
@@ -265,12 +275,7 @@ foreach port [lsort -dictionary [dict keys $pins]] {
     if {$direction eq "input"} {
         set setup [arc_value $port $clock setup_rising]
         if {$setup eq ""} {
-            if {$port in [dict get $allowed unread_input]} {
-                puts "port_budgets: $port has no arc, an unread input that sign-off allows"
-                continue
-            }
-            puts "port_budgets: FAIL $port has a budget against $clock but no setup arc"
-            set failed 1
+            missing_arc $port $clock setup unread_input "an unread input"
             continue
         }
         set slack [expr {$period - ([dict get $budgets $port max] + $setup + $delay + [dict get $uncertainty -setup])}]
@@ -290,12 +295,7 @@ foreach port [lsort -dictionary [dict keys $pins]] {
     } else {
         set output [arc_value $port $clock rising_edge $output_load]
         if {$output eq ""} {
-            if {$port in [dict get $allowed constant_output]} {
-                puts "port_budgets: $port has no arc, a constant output that sign-off allows"
-                continue
-            }
-            puts "port_budgets: FAIL $port has a budget against $clock but no clock-to-output arc"
-            set failed 1
+            missing_arc $port $clock clock-to-output constant_output "a constant output"
             continue
         }
         set slack [expr {$period - ($output - $delay + [dict get $budgets $port max] + [dict get $uncertainty -setup])}]
