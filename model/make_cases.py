@@ -655,6 +655,17 @@ def reset_reg():
     time = start[3] + 30000
     for name in ('CNT_SUBFRAME', 'CNT_DCI', 'CNT_MCH', 'IRQ_STATUS'):
         time = b.read(time, name)
+
+    # Bring CNT_MCH to exactly 0x00002000 with empty blocks, on top of the two
+    # blocks passed so far, and reset the register domain. The view then
+    # restarts from 0 and must load a count that differs from it in bit 13 alone.
+    time += 1000
+    for n in range(0x2000 - 2):
+        time = b.block(time, [], pmch=6, sfn=n // 10 % 1024, subframe=n % 10)
+    time = b.read(time + 12000, 'CNT_MCH')
+    after = b.reset(time + 200, reg=True, cycles=16)
+    b.reset_registers()
+    time = b.read(after + 100, 'CNT_MCH')
     return b, b.finish(time + 200)
 
 

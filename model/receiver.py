@@ -27,6 +27,10 @@ PBCH_JOB_CYCLES = 12000
 STROBE_GUARD = 12
 EXACT_LEAD = 16
 
+# The interface does not say when a counter or STATUS shows the core's value
+# again after a register reset, so the generator keeps reads of them this far away.
+VIEW_SETTLE = 32
+
 # A strobe this soon after a PBCH job starts cuts it for certain, because every job decodes at least once and a
 # decode of K = 40 runs 104 trellis steps.
 PBCH_CUT_SURE = 100
@@ -901,6 +905,11 @@ class Expected:
         events = control.events + mch.events
         if address == IRQ_STATUS:
             return self._irq_status(index, window, events, control)
+        if address in (CNT_SUBFRAME, CNT_DCI, CNT_MCH, STATUS):
+            for _, end in registers.reg_resets:
+                if end <= low < end + VIEW_SETTLE:
+                    raise StimulusError('%s: read of 0x%03X at %d just after a register reset'
+                                        % (self.case.name, address, low))
         if address in (CNT_SUBFRAME, CNT_DCI, CNT_MCH):
             return self._counter(address, window, control, mch)
         if address == STATUS:
