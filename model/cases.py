@@ -11,6 +11,7 @@ SPACING = 32000
 REGION_DELAY = 200
 PBCH_DELAY = 6000
 PBCH_SPACING = 14000
+NO_SOURCE = 0x1FFFF
 
 ADDRESS = {'CTRL': 0x004, 'CELL': 0x008, 'REG_COUNT_A': 0x00C, 'REG_COUNT_B': 0x010,
            'DCI_SIZE': 0x014, 'SEARCH': 0x018, 'C_RNTI': 0x01C, 'RNTI0': 0x020, 'RNTI1': 0x024,
@@ -227,7 +228,7 @@ def write_case(case, revision, root):
                         for flag, header, payload, _ in expected.dci] + [_end(34)]
 
     files['mtch.hex'] = [_line((flag << 72) | (beat['tuser'] << 64) | (beat['tdest'] << 54) | (beat['tlast'] << 53)
-                               | (beat['tkeep'] << 49) | beat['tdata'], 20)
+                               | (beat['tkeep'] << 49) | (beat.get('source', NO_SOURCE) << 32) | beat['tdata'], 20)
                          for flag, beat in expected.mtch] + [_end(20)]
 
     size = 0

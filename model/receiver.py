@@ -597,8 +597,8 @@ class MchModel:
 
     def run(self):
         resets = sorted(resets_of(self.case), key=lambda r: r['time'])
-        items = [(time, 1, ('beat', (record_time, first, last, data)))
-                 for time, record_time, first, last, data in self._times()]
+        items = [(time, 1, ('beat', (record_time, first, last, data, number)))
+                 for number, (time, record_time, first, last, data) in enumerate(self._times())]
         for reset in resets:
             if reset['core'] or reset['tdec']:
                 items.append((reset['time'], 0, ('reset', reset)))
@@ -612,7 +612,7 @@ class MchModel:
             if kind == 'reset':
                 self._reset(time, item)
                 continue
-            record_time, first, last, data = item
+            record_time, first, last, data, self.record = item
             self.last_beat = time
             if first:
                 if self.block is not None:
@@ -659,7 +659,7 @@ class MchModel:
         self.descriptors[number] = (enabled, occasion)
         block = {'number': number, 'pmch': pmch, 'length': length, 'expected': math.ceil(length / 4),
                  'received': 0, 'bytes': [], 'occasion': occasion, 'elements': None, 'emitted': {},
-                 'emitted_any': False, 'time': time}
+                 'emitted_any': False, 'time': time, 'record': self.record}
         if not enabled:
             self.block = None
             return
@@ -783,9 +783,11 @@ class MchModel:
                     tdata |= byte << (8 * b)
                 tlast = int(done == count - 1)
                 tuser = (block['pmch'] << 4) | (int(block['occasion'] and lcid == 0) << 2)
+                # MCH record that holds the beat's last byte
+                source = block['record'] + 1 + (high - 1) // 4
                 self.beats.append({'key': (block['number'], index, done), 'time': time, 'tuser': tuser,
                                    'tdest': lcid, 'tlast': tlast, 'tkeep': (1 << len(chunk)) - 1,
-                                   'tdata': tdata, 'abort': False})
+                                   'tdata': tdata, 'abort': False, 'source': source})
                 block['emitted_any'] = True
                 done += 1
                 block['emitted'][index] = done

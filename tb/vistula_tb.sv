@@ -16,6 +16,10 @@ module vistula_tb;
     // limits
     localparam WATCHDOG_CYCLES = 50000;
     localparam READY_LOW_LIMIT = 8;
+
+    // clk_tdec cycles after both sides leave reset in which the FIFO's write side may still learn of the release
+    localparam TDEC_WAKE_CYCLES = 16;
+    localparam [16:0] NO_SOURCE = 17'h1FFFF;
     localparam RESET_REACH_CYCLES = 8;
     localparam RESET_MIN_CYCLES = 8;
     localparam POWER_ON_REG_CYCLES = 16;
@@ -516,8 +520,23 @@ module vistula_tb;
         end
     end
 
+    // MCH records whose last byte has left on the MTCH stream, and so left the FIFO before it
+    int mch_consumed = 0;
+    int tdec_quiet = 0;
+
     // tdec_ready falls when a core reset takes effect and stays low until both sides are out of reset
     always @(posedge clk_tdec) begin
+        if (tdec_in_reset() || core_in_reset() || !rst_core_n || !rst_tdec_n) begin
+            tdec_quiet = 0;
+        end else if (tdec_quiet < TDEC_WAKE_CYCLES) begin
+            tdec_quiet = tdec_quiet + 1;
+        end
+
+        // An empty FIFO has room, and the FIFO is certainly empty once every
+        // record taken has shown its last byte on the MTCH stream.
+        if (started && tdec_quiet == TDEC_WAKE_CYCLES && tdec_valid && !tdec_ready && tdec_sent == mch_consumed) begin
+            fail($sformatf("tdec_ready low with a beat offered and all %0d accepted beats gone from the FIFO", tdec_sent));
+        end
         if ((tdec_in_reset() || core_in_reset()) && tdec_valid && tdec_ready) begin
             fail("MCH beat transferred while the core or clk_tdec reset is in effect");
         end
@@ -725,6 +744,9 @@ module vistula_tb;
             if (entry[71:64] == tuser && entry[58:54] == tdest && entry[53] == tlast && entry[52:49] == tkeep
                 && ((entry[31:0] ^ tdata) & byte_mask) == 32'd0) begin
                 matched = 1'b1;
+                if (entry[48:32] != NO_SOURCE && int'(entry[48:32]) + 1 > mch_consumed) begin
+                    mch_consumed = int'(entry[48:32]) + 1;
+                end
             end else if (entry[72]) begin
                 skipped_entries = skipped_entries + 1;
             end else begin
