@@ -34,7 +34,7 @@ Each case folder holds text files for ``$readmemh``, one record a line, ending w
      - one message: [135:128] flags (bit 0: may be missing), [127:64] header, [63:0] payload
    * - mtch.hex
      - 20
-     - one beat: [79:72] flags (bit 0: may be missing), [71:64] tuser, [63:59] 0, [58:54] tdest, [53] tlast, [52:49] tkeep, [48:32] 0, [31:0] tdata
+     - one beat: [79:72] flags (bit 0: may be missing), [71:64] tuser, [63:59] 0, [58:54] tdest, [53] tlast, [52:49] tkeep, [48:32] number of the tdec.hex record that holds the beat's last byte (1FFFF for an abort beat), [31:0] tdata
 
 A REG record flagged exact transfers in the cycle of its time, which is the cycle of a strobe record with the same time. While it waits for its time, the bench keeps ``demap_valid`` high with discard beats (kind 3, index 0, data 0), so the ingress stays awake and ``demap_ready`` has no reason to fall. The bench fails the run if the record comes late or is not taken on that edge. The generator uses this to end a control region in the cycle of the next strobe.
 
@@ -56,9 +56,12 @@ The generator also refuses stimulus that the interface leaves undefined or that 
 - an exact REG record that the records before it would delay, that follows the previous record by fewer than 16 cycles, that has a strobe in the 12 cycles before it, or that a core reset separates from the previous record,
 - a subframe-0 strobe less than 12,000 cycles after the last PBCH beat, unless it comes within 100 cycles of the start of the job that it cuts, which then certainly ends with found = 0,
 - a wrong beat count on the MCH link shown by a beat that carries SDU bytes, since the interface does not say whether those bytes leave,
-- op 03 on a register other than a plain read-write one.
+- op 03 on a register other than a plain read-write one,
+- a read of a counter or STATUS in the 32 cycles after a register reset ends, because the interface does not say when these show the core's value again.
 
 The bench checks the outputs of the clk_core and clk_reg domains from 8 clk_core cycles after their reset port falls until 2 edges of their own clock after it rises, and ``tdec_ready`` over the same span of a core reset. Until the reset has taken effect, the bench still takes the beats that transfer.
+
+The interface gives no depth for the MCH FIFO, so the bench judges "while its FIFO has room" only where the FIFO is certainly empty. A beat has left the FIFO once its last byte has left on the MTCH stream, and so has every beat before it. When every beat that the link has accepted has left in this way, an offered beat must be accepted, so the bench fails a clk_tdec edge with ``tdec_valid`` high and ``tdec_ready`` low. The check rests from a reset of either side until 16 clk_tdec cycles after both sides have left reset, because the write side learns of the release through synchronizers.
 
 
 Root clock gates
@@ -223,4 +226,43 @@ The subframe's DCIs are messages 39 to 43 of the base irq run. In a copy of the 
 
 ``make check-bench-bad`` repeats the first of these. Partial writes to read-only registers and to addresses with no register are not driven.
 
-The mutant check leaves two survivors in each revision (``signoff run --only design,bench,mutants`` on each revision at commit a4be74b). Neither changes a port. One is a state match that is equivalent from reset (the PBCH combiner's LOAD state, mutant 94 in both revisions), and one is the reset acknowledge (``~config_block`` stuck at 0 in ``reg_request_n``, mutant 102 in the base revision and 101 in the final one), whose effect lies inside the stated 8-cycle window. The Viterbi gate's ``vd_cmd_valid`` term stuck at 1 (mutant 17 in the base revision, 16 in the final one) is caught by the gate bench's idle check in the mch run. Sign-off notes that the main bench alone catches 96.7% of the mutants drawn over all modules and 90.0% of those in control logic, which is what counts at a release, because the gate bench is an extra bench.
+The interface does not say when a counter or STATUS shows the core's value again after a register reset. The view restarts from 0 and loads a few clk_reg cycles after the release, so a read in the first cycle after the reset returns 0 for CNT_MCH at 0x00002000 in the reset_reg run. The generator keeps reads of these registers 32 cycles away from the end of a register reset.
+
+Mutants
+-------
+
+Two mutants that the clock gating of the register views and the MCH FIFO pointers brought in are caught by these tests:
+
+- ``count_mch[13]`` stuck at 0 in the view's load condition (mutant 1 in both revisions). The view loads only when the core's count differs from it, so the mutant misses a change in bit 13 alone. A count moves by one at a time, so that change comes only from a view that restarts from 0 under a register reset while the core keeps its count. The reset_reg run passes 8,190 empty blocks after its two earlier ones, so that CNT_MCH is exactly 0x00002000, resets the register domain, and reads CNT_MCH 100 cycles after the release. The mutant returns 0.
+- ``read_pop`` inverted in the load of the FIFO's Gray read pointer (mutant 105 in the base revision, 104 in the final one). The write side then sees the pointer only after the read side stops popping, and ``tdec_ready`` falls with the FIFO empty, even in steady streaming with ``mtch_tready`` high. The empty-FIFO check above catches it in the mch run, and in a copy of the base design with this change it fails the workload, mch, backpressure and every reset run within 3,900 cycles.
+
+The mutant check leaves two survivors in each revision, the same two as before the clock gating (``signoff run --only design,bench,coverage,mutants`` on each revision at commit 4b94ef9). Neither changes a port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Base, final
+     - Reason it survives
+   * - The PBCH combiner's LOAD case match inverted
+     - 94, 94
+     - The state match is equivalent from reset.
+   * - ``~config_block`` stuck at 0 in ``reg_request_n``
+     - 103, 102
+     - The register reset then asserts without waiting for the core's acknowledge, which moves its effect inside the stated 8-cycle window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, base and final alike
+     - Value
+   * - Mutants caught over all modules
+     - 30 of 30 (96.7% by the main bench alone)
+   * - Mutants caught in control logic
+     - 18 of 20, one more proved equivalent (90.0% by the main bench alone)
+   * - Line coverage
+     - 1,588 of 1,596 (99.5%)
+   * - Branch coverage
+     - 884 of 900 (98.2%)
+
+The Viterbi gate's ``vd_cmd_valid`` term stuck at 1 (mutant 17 in the base revision, 16 in the final one) is caught only by the gate bench's idle check in the mch run. The main bench's figures are the ones that count at a release, because the gate bench is an extra bench.
