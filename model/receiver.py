@@ -27,6 +27,10 @@ PBCH_JOB_CYCLES = 12000
 STROBE_GUARD = 12
 EXACT_LEAD = 16
 
+# The interface does not say when a counter or STATUS shows the core's value
+# again after a register reset, so the generator keeps reads of them this far away.
+VIEW_SETTLE = 32
+
 # A strobe this soon after a PBCH job starts cuts it for certain, because every job decodes at least once and a
 # decode of K = 40 runs 104 trellis steps.
 PBCH_CUT_SURE = 100
@@ -593,8 +597,8 @@ class MchModel:
 
     def run(self):
         resets = sorted(resets_of(self.case), key=lambda r: r['time'])
-        items = [(time, 1, ('beat', (record_time, first, last, data)))
-                 for time, record_time, first, last, data in self._times()]
+        items = [(time, 1, ('beat', (record_time, first, last, data, number)))
+                 for number, (time, record_time, first, last, data) in enumerate(self._times())]
         for reset in resets:
             if reset['core'] or reset['tdec']:
                 items.append((reset['time'], 0, ('reset', reset)))
@@ -608,7 +612,7 @@ class MchModel:
             if kind == 'reset':
                 self._reset(time, item)
                 continue
-            record_time, first, last, data = item
+            record_time, first, last, data, self.record = item
             self.last_beat = time
             if first:
                 if self.block is not None:
@@ -655,7 +659,7 @@ class MchModel:
         self.descriptors[number] = (enabled, occasion)
         block = {'number': number, 'pmch': pmch, 'length': length, 'expected': math.ceil(length / 4),
                  'received': 0, 'bytes': [], 'occasion': occasion, 'elements': None, 'emitted': {},
-                 'emitted_any': False, 'time': time}
+                 'emitted_any': False, 'time': time, 'record': self.record}
         if not enabled:
             self.block = None
             return
@@ -779,9 +783,11 @@ class MchModel:
                     tdata |= byte << (8 * b)
                 tlast = int(done == count - 1)
                 tuser = (block['pmch'] << 4) | (int(block['occasion'] and lcid == 0) << 2)
+                # MCH record that holds the beat's last byte
+                source = block['record'] + 1 + (high - 1) // 4
                 self.beats.append({'key': (block['number'], index, done), 'time': time, 'tuser': tuser,
                                    'tdest': lcid, 'tlast': tlast, 'tkeep': (1 << len(chunk)) - 1,
-                                   'tdata': tdata, 'abort': False})
+                                   'tdata': tdata, 'abort': False, 'source': source})
                 block['emitted_any'] = True
                 done += 1
                 block['emitted'][index] = done
@@ -901,6 +907,11 @@ class Expected:
         events = control.events + mch.events
         if address == IRQ_STATUS:
             return self._irq_status(index, window, events, control)
+        if address in (CNT_SUBFRAME, CNT_DCI, CNT_MCH, STATUS):
+            for _, end in registers.reg_resets:
+                if end <= low < end + VIEW_SETTLE:
+                    raise StimulusError('%s: read of 0x%03X at %d just after a register reset'
+                                        % (self.case.name, address, low))
         if address in (CNT_SUBFRAME, CNT_DCI, CNT_MCH):
             return self._counter(address, window, control, mch)
         if address == STATUS:
