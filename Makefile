@@ -323,7 +323,7 @@ $(addprefix signoff-run-,$(REVISIONS)): signoff-run-%: signoff-views-%
 	signoff run signoff/vistula_$*.toml -j 7 --record --out build/signoff/vistula_$*
 
 $(addprefix signoff-checks-,$(REVISIONS)): signoff-checks-%: signoff-views-%
-	$(MAKE) -k REV=$* check-floorplan check-xprop check-gating check-clocks check-scan check-port-budgets check-views-read $(if $(filter final,$*),check-idle-power)
+	$(MAKE) -k REV=$* check-floorplan check-xprop check-gating check-clocks check-scan check-port-budgets check-views-read check-idle-power
 
 # Hand-off views
 # make views builds both revisions unless REV is given on the command line. The finish stage is
