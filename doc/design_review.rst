@@ -109,3 +109,53 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - bench run skip (a stall of ten strobes)
 
 Considered and not standing: the 1,024-REG bank holds the largest control region (about 800 REGs), the survivor SRAM holds the 160 words of the longest forward pass, the PBCH store needs 240 of its 256 words, the SRAM read path keeps about 0.8 ns of slack at the slow corner, and the add-compare-select recursion uses about 5.6 of the 8.33 ns.
+
+Eighth root gate
+----------------
+
+The clock-gating change after the freeze (the ``status`` gate, and more units behind root gates) was reviewed in the same way. Each finding was then simulated on the RTL before anything was changed. In the table, c is the clk_core edge on which the strobe register takes ``sf_strobe``. Three findings do not stand in the RTL, and the others were faults of the text only, so no RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A strobe of subframe 0 reaches an idle block. The ``pcfich`` and ``pbch`` gates were thought to miss edge c+2, so the combiner would lose ``pbch_frame_start`` or take the cell ID later than the bank's copy, after a CELL write.
+     - high
+     - None needed. reg_ingress counts the strobe register in its busy, so the ``pcfich``, ``pbch`` and ``status`` enable flops are all set at edge c+1, and the combiner, the correlator's c_init and the context all take the configuration view at edge c+2. With a CELL write that reached the view at edge c+2, all three took the new cell ID. When it reached the view at c+3, all three kept the old one. The plan now names the strobe term.
+     - bench runs pbch (18 frames started from an idle block, MIB messages checked), workload and reset_core. No committed test puts a CELL write at the copy edge.
+   * - G2
+     - ``pb_job_taken`` arrives while the ``pbch`` gate is closed, so ``pb_frame_ready`` stays set and the job copies no frame.
+     - medium
+     - None needed. The pulse is the scheduler's job state, entered only while ``pb_frame_ready`` is high. ``pb_frame_ready`` is part of the combiner's busy, so the enable flop is set in the cycle before the pulse and stays set until the pulse clears it.
+     - bench runs pbch (18 jobs), workload and reset_core
+   * - G3
+     - The window in which a strobe takes the configuration's reset values after a register reset was still given for a copy one cycle after the strobe.
+     - low
+     - The interface gives the window for the copy two cycles after the strobe: from one clk_core edge before the register reset takes effect to the first clk_core edge after the register domain leaves reset.
+     - bench run reset_reg (a strobe inside the reset). No committed test puts a strobe on either end of the window.
+   * - G4
+     - The interface said that the gates add no latency to the counters, STATUS and the interrupt status.
+     - low
+     - Counters and STATUS change on the same edge as before the change in all twelve bench runs of both revisions. CNT_MCH can change one edge sooner. In the irq run, 25 of 40 interrupt batches were offered one clk_core cycle later, because the held events open the ``status`` gate only for the next edge. The interface and the plan now say so.
+     - bench runs irq and levels (interrupt status and counters read back)
+   * - G5
+     - A held ``rst_tdec_n`` keeps the ``mch`` gate open through the FIFO reset term, and the ``status`` gate with it. A held register reset keeps ``status`` open through ``config_block``. The idle figure does not hold then.
+     - low
+     - The plan states that the idle figure is taken with all resets released, and what each held reset keeps open.
+     - idle-power check (make check-idle-power), with the resets released
+   * - G6
+     - With the read side of mch_fifo on the ``mch`` gate, the parser's first beat was thought to come one cycle later than the plan says.
+     - low
+     - None needed in the RTL. From an idle parser the first beat is popped on the fourth edge after the synchronized write pointer moves, as before the change, and one edge sooner when the gate is still open. The plan now gives these figures.
+     - bench run mch (31 wakes from an idle parser)
+   * - G7
+     - The units table gave gold_sequence no gate, and the free-running list put the mch_fifo write pointer, which runs on clk_tdec, on clk_core.
+     - low
+     - gold_sequence runs on the gate of the unit that holds it. The list names the read-side synchronizers of the write pointer.
+     - text only

@@ -41,7 +41,7 @@ What a reset of one domain alone does:
    * - ``rst_core_n``
      - Both REG banks become empty and their contexts are lost. The DCI queue is emptied and ``dci_valid`` falls, even in the middle of a message. The stored PBCH frames are marked invalid. The MCH FIFO is emptied on both sides, and ``tdec_ready`` falls when the core reset takes effect and stays low until both clk_core and clk_tdec sides are out of reset. The MCH parser drops the transport block in progress. After the release, REG link beats are accepted and dropped until the first strobe, and the first beat on the MTCH stream is an abort beat (see MTCH stream). The counters are cleared. Registers keep their values, and interrupt status bits that were set stay set.
    * - ``rst_reg_n``
-     - Every register returns to its reset value, the interrupt status is cleared and ``csr_irq`` falls. A transfer in progress on the register port is lost. The core keeps working. A strobe that arrives while the register domain is in reset, or in the first clk_core cycle after the core has seen its release, takes the reset values of the configuration, and so does every later strobe until software writes the registers again. Events that the core raises in that time are kept and reported after the release.
+     - Every register returns to its reset value, the interrupt status is cleared and ``csr_irq`` falls. A transfer in progress on the register port is lost. The core keeps working. A strobe takes the reset values of the configuration if the clk_core edge that samples ``sf_strobe`` comes no earlier than one edge before the register reset takes effect and no later than the first clk_core edge after the register domain leaves reset. Every later strobe takes them too, until software writes the registers again. Events that the core raises in that time are kept and reported after the release.
    * - ``rst_tdec_n``
      - The MCH FIFO is emptied on both sides and ``tdec_ready`` stays low until both sides are out of reset. The parser drops the transport block in progress. If an SDU was open on the MTCH stream, it is ended with an abort beat. PDCCH and PBCH work is not affected.
 
@@ -135,7 +135,7 @@ This section defines the result bit for bit. Steps inside the block that this se
 1. Common space (SEARCH.common_enable): for size index 0 and then 1 (DCI_SIZE.common0, common1), for L = 4 (SEARCH.common_al4) with m = 0 to 3, then L = 8 (SEARCH.common_al8) with m = 0, 1.
 2. UE-specific space (SEARCH.ue_enable and a C-RNTI other than 0): for size index 0 and then 1 (DCI_SIZE.ue0, ue1), for L = 1, 2, 4, 8 (SEARCH.ue_al) with 6, 6, 2, 2 candidates.
 
-Candidate m at level L starts at CCE L ((Y + m) mod floor(N_CCE / L)) (36.213 section 9.1.1), with Y = 0 in the common space and Y = Y_k in the UE-specific space, where Y_-1 = C_RNTI, Y_k = 39827 Y_(k-1) mod 65537 and k is the subframe number. That is at most 44 blind decodes. A candidate that both spaces contain is decoded in each.
+Candidate m at level L starts at CCE L ((Y + m) mod floor(N_CCE / L)) (36.213 section 9.1.1), with Y = 0 in the common space and Y = Y_k in the UE-specific space, where Y\_-1 = C_RNTI, Y_k = 39827 Y\_(k-1) mod 65537 and k is the subframe number. That is at most 44 blind decodes. A candidate that both spaces contain is decoded in each.
 
 **Rate matching.** A blind decode with payload size A has K = A + 16 coded bits and E = 72 L soft bits e(k), k = 0 to E - 1, where e(k) is the descrambled LLR m = k mod 8 of quadruplet j = 9 n_CCE + floor(k / 8) and n_CCE is the candidate's first CCE. The circular buffer of 36.212 section 5.1.4.2 (three streams, each through the sub-block interleaver with K_Π = 32 ceil(K / 32), dummies left out) has N = 3 K real positions, and e(k) falls on real position k mod N. For each real position, the soft value S is the sum of every e(k) that falls on it, or 0 when none does. Stream s of trellis step t is the real position whose interleaver input is d^(s)_t.
 
@@ -479,7 +479,7 @@ Requests that meet
 Wake latency
 ------------
 
-The REG ingress, the MCH parser and the decoding units are clock-gated when idle, and so are the subframe contexts, the counters and the interrupt events. ``sf_strobe`` and ``demap_valid`` wake the ingress, and a beat in the MCH FIFO wakes the parser. These gates add no latency to the counters, STATUS or the interrupt status. From an idle block, ``demap_ready`` rises at most 4 clk_core cycles after ``demap_valid`` rises, and a strobe is never lost. The output units keep their clock while their valid is high.
+The REG ingress, the MCH parser and the decoding units are clock-gated when idle, and so are the subframe contexts, the counters and the interrupt events. ``sf_strobe`` and ``demap_valid`` wake the ingress, and a beat in the MCH FIFO wakes the parser. The counters and STATUS change on the same clk_core edge as they would without the gates. An interrupt event can be offered to the register domain one clk_core cycle later, so IRQ_STATUS and ``csr_irq`` may follow it by one more clk_reg cycle. From an idle block, ``demap_ready`` rises at most 4 clk_core cycles after ``demap_valid`` rises, and a strobe is never lost. The output units keep their clock while their valid is high.
 
 Throughput
 ----------

@@ -91,7 +91,7 @@ The base revision's RTL is frozen at commit 427ddd6, after the bench, coverage a
 Changes after the freeze:
 
 - d37e6dd: the PCFICH c_init is registered and the Gold sequence loaded a cycle later, with all 32 scrambling bits read at once from the generator's state. Reason: run R06, whose worst placed path (-3.33 ns in the final revision) ran through the c_init multiply and the 1600-step jump. Both revisions share the unit; the bench, coverage and mutants were run again on both, and both were laid out anew from this RTL (runs R08 and R09).
-- e9fc334, 5fe5cb6: an eighth root gate (``status``) carries the contexts and skip record of reg_buffer, mcch_tracker and status_counters, the REG SRAM capture flops move to the ``dematch`` gate and the read side of mch_fifo to the ``mch`` gate, and the register views of csr_regs and the MCH FIFO pointers load only when their value changes. Reason: run R12, whose idle run spent 35.8% of the workload's standard-cell power (5.886 mW against 16.443 mW, final revision) against the limit of 15%. Most of it is the clk_core tree that runs on every edge, built to balance the registers and fine gates on the free-running branch against the gated ones, and 0.833 mW of registers clocked on every edge, 103 of them the register views. In the synthesized netlist of either revision the free-running clk_core sinks fall from 77 flops and 17 fine gates to 54 flops and one fine gate. The bench and coverage were run again on both revisions. The mutants and a new layout of either revision are still to be run.
+- e9fc334, 5fe5cb6: an eighth root gate (``status``) carries the contexts and skip record of reg_buffer, mcch_tracker and status_counters, the REG SRAM capture flops move to the ``dematch`` gate and the read side of mch_fifo to the ``mch`` gate, and the register views of csr_regs and the MCH FIFO pointers load only when their value changes. Reason: run R12, whose idle run spent 35.8% of the workload's standard-cell power (5.886 mW against 16.443 mW, final revision) against the limit of 15%. Most of it is the clk_core tree that runs on every edge, built to balance the registers and fine gates on the free-running branch against the gated ones, and 0.833 mW of registers clocked on every edge, 103 of them the register views. In the synthesized netlist of either revision the free-running clk_core sinks fall from 77 flops and 17 fine gates to 54 flops and one fine gate. The bench and coverage were run again on both revisions. The mutants and a new layout of either revision are still to be run. Its review (Design review, G1 to G7) changed only the text of this plan and of the interface.
 
 Units
 -----
@@ -114,8 +114,8 @@ Each unit is one module under rtl/. SRAMs, clock gates and synchronizers are rea
      - core, gate ``pcfich``
      - Descrambles the PCFICH LLRs and resolves the CFI of the filling bank
    * - gold_sequence
-     - core
-     - Length-31 Gold sequence of 36.211 section 7.2, eight bits a step, loaded from c_init in one cycle
+     - core, the gate of the unit that instantiates it (``pcfich``, ``pbch`` or ``dematch``)
+     - Length-31 Gold sequence of 36.211 section 7.2, eight bits a step, loaded from c_init in one cycle. The correlator, the PBCH combiner and the dematcher each hold one
    * - candidate_dematcher
      - core, gate ``dematch``
      - Descrambling pass over a full bank, then for each blind decode the circular buffer in one half of u_cb_ram, and the u_cb_ram port
@@ -388,10 +388,10 @@ Each root gate sits beside the clk_core root. Its enable is a flop on the free-r
      - ingress busy, the wake registers of ``demap_valid`` and ``sf_strobe``
    * - pcfich
      - pcfich_correlator
-     - its busy, ingress busy
+     - its busy, ingress busy (which includes the strobe register)
    * - pbch
      - pbch_combiner
-     - its busy, ingress busy, ``pb_cmd_valid``
+     - its busy (which includes ``pb_frame_ready``), ingress busy (which includes the strobe register), ``pb_cmd_valid``
    * - dematch
      - candidate_dematcher, the REG SRAM capture flops of reg_buffer
      - its busy, ``dm_cmd_valid``
@@ -408,13 +408,13 @@ Each root gate sits beside the clk_core root. Its enable is a flop on the free-r
      - reg_buffer contexts and skip record, mcch_tracker, status_counters
      - the strobe wake register, ``event_strobe``, scheduler busy, the control enable flop, parser busy, the mch enable flop, held interrupt events, ``config_block``
 
-The capture flops are read only by the dematcher, which issues each REG read while it is busy and takes the data two cycles later, so its gate covers them. The read pointer, empty flag and read data path of mch_fifo are read only by the parser. The FIFO wakes the parser from the synchronized write pointer, which stays free-running, compared with the read pointer, so the parser's first edge with a beat comes as before.
+The capture flops are read only by the dematcher, which issues each REG read while it is busy and takes the data two cycles later, so its gate covers them. The read pointer, empty flag and read data path of mch_fifo are read only by the parser. The FIFO wakes the parser from the synchronized write pointer, which stays free-running, compared with the read pointer. From an idle parser the first beat is popped on the fourth clk_core edge after the synchronized pointer moves, as it was with the read side free-running, and it can come one edge sooner when the pointer moves while the gate is still open.
 
 The status terms cover every event that its units take:
 
-- the strobe, through the wake register. Because the gate opens one cycle after the strobe register, reg_buffer registers its strobe decisions (the take of a bank, a skip, the strobe itself) on the free-running branch, and the contexts, the skip record and mcch_tracker take them on the next gated edge, which ``event_strobe`` keeps open for the MCCH occasion pulse. The configuration is therefore copied two cycles after ``sf_strobe``, one cycle after the bank states change. In the cycle between, the correlator reads the new bank's subframe and cell ID from the strobe register and the configuration view, which the copy then takes, and the PBCH combiner takes the same cell ID.
+- the strobe, through the wake register. Because the gate opens one cycle after the strobe register, reg_buffer registers its strobe decisions (the take of a bank, a skip, the strobe itself) on the free-running branch, and the contexts, the skip record and mcch_tracker take them on the next gated edge, which ``event_strobe`` keeps open for the MCCH occasion pulse. The configuration is therefore copied two cycles after ``sf_strobe``, one cycle after the bank states change. In the cycle between, the correlator reads the new bank's subframe and cell ID from the strobe register and the configuration view, which the copy then takes, and the PBCH combiner takes the frame start and the same cell ID. The correlator and the combiner get that edge even from an idle block, because reg_ingress counts the strobe register in its busy, which sets the ``pcfich`` and ``pbch`` enable flops together with the ``status`` one. A CELL write that reaches the view on either side of the copy is therefore seen by all three or by none.
 - pulses from the search scheduler (summary, DCI, MIB, ``skip_taken``) and from the parser (passed and dropped blocks). These units' pulses come from flops that their own gate clocked or from a state that their busy output holds, so their enable flop and busy cover the cycle before each pulse.
-- interrupt events held in status_counters until the register domain takes them, and ``config_block``, while the register domain resets.
+- interrupt events held in status_counters until the register domain takes them, and ``config_block``, while the register domain resets. The held events are their own term, so a batch raised as the gate would close is offered to the register domain one cycle later than on a free-running clock. The counters and STATUS are not delayed.
 
 ``search_start``, ``search_release``, ``cfi_valid`` and the ingress outputs reach only the free-running bank states, and the dematcher's reads reach only the capture flops on its own gate, so they need no status term. The register domain reaches the core through the configuration view, which a context copies at a strobe, and through the interrupt acknowledge, which status_counters reads only while events are held.
 
@@ -422,13 +422,15 @@ Only this stays on the free-running clk_core branch:
 
 - the wake port registers (``strobe``, ``demap_wake``) and the strobe's subframe and SFN capture, behind one fine gate,
 - the eight root enable flops,
-- the synchronizers: every reset_sync and sync_2ff, the crossing flops of clock_reset (``reg_seen``, ``reg_settled``, ``config_block``) and the write pointer and write-side synchronizers of mch_fifo,
+- the synchronizers: every reset_sync and sync_2ff on clk_core, the crossing flops of clock_reset (``reg_seen``, ``reg_settled``, ``config_block``) and the read-side synchronizers of mch_fifo, which bring the write pointer and the write side's state into clk_core,
 - the bank states of reg_buffer: bank state, closing, no-control and CFI flags, the newest and head bank, the fill generation, the PBCH frame start and open flags, and the registered strobe decisions (``context_load``, ``event_skipped``, ``event_strobe``),
 - the SRAM clock branches.
 
 In the synthesized netlist of either revision (commit 5fe5cb6) these are 54 flops and one fine gate, against 77 flops and 17 fine gates before.
 
 Inputs that wake a unit (``sf_strobe``, ``demap_valid``) are captured first in free-running port registers on balanced leaves, and only these feed the enable flops. Enable registers elsewhere get fine clock gates in synthesis. The register views of csr_regs load only when the core's value differs from them and the view is not held, and IRQ_STATUS only on an offered batch or a clearing write, so their clk_reg flops get fine gates without a change in what software reads. The MCH FIFO pointers load only on a push or a pop. At least 85% of flops must sit behind a gate, and the idle standard-cell power must be at most 15% of the workload's.
+
+The idle figure is taken with all three resets released. A held reset keeps gates open: while ``rst_tdec_n`` is low, the FIFO reset term keeps the ``mch`` gate open, and the ``status`` gate with it through the mch enable flop. While the register domain is in reset, ``config_block`` keeps the ``status`` gate open. You should therefore release the resets rather than hold them for standby.
 
 The SRAM clock pins are driven about 0.7 ns ahead of the flops around them at the slow corner, because their data-in hold is 1.05 ns there. The SRAM enables are low when their units are idle. The project's clock check (``make check-clocks``) holds each SRAM clock pin to 0.7 ns ahead of those flops within 0.25 ns at the slow corner, and the clk_reg mean latency to within 0.1 ns of the clk_core mean at both corners. It reports the insertion delay and spread of every clock without a limit, because setup, hold and the port registers' skew are judged by sign-off.
 
