@@ -85,7 +85,8 @@ foreach corner {slow fast} {
 # Read each mode's integration constraints into OpenSTA on the netlist and its slow extraction
 foreach mode {func shift} {
     set script [open $work/read_sdc_$mode.tcl w]
-    puts $script "read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+    # The standard cells come from the platform, as the flow and sign-off read them
+    puts $script "read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
     foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
         puts $script "read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib"
     }

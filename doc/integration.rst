@@ -1,7 +1,7 @@
 Vistula-PDCCH integration notes
 ===============================
 
-Vistula-PDCCH is one hard block, cell ``vistula_pdcch``, with a die of 1,836.48 x 1,232.28 um and seven SRAMs inside. You place it once per chip. It comes in two revisions, base and final, with the same outline and pins, so the final revision replaces the base one in place. Every figure below is from run R11, the signed-off databases of both revisions, unless a table names another run. The figures will change when the blocks are rebuilt, and the views are then written again from the new databases.
+Vistula-PDCCH is one hard block, cell ``vistula_pdcch``, with a die of 1,836.48 x 1,232.28 um and seven SRAMs inside. You place it once per chip. It comes in two revisions, base and final, with the same outline and pins, so the final revision replaces the base one in place. The views and every figure taken from them are from run R15, which rebuilt both revisions with an eighth root clock gate, a new clock tree structure and calibrated estimates. Sign-off, scan and power figures that have not been repeated on the R15 databases name run R11, the last signed-off databases. The figures will change when the blocks are rebuilt, and the views are then written again from the new databases.
 
 Views
 -----
@@ -34,7 +34,7 @@ Views
    * - parasitics
      - vistula_pdcch_slow.spef, vistula_pdcch_fast.spef
      - flow/views_netlist.tcl
-     - the sign-off extraction, RC scaled by 1.12 at the slow and 0.88 at the fast corner
+     - the sign-off extraction, capacitance scaled by 1.12 at the slow and 0.88 at the fast corner, resistance nominal
    * - constraints
      - vistula_pdcch_func.sdc, vistula_pdcch_shift.sdc
      - flow/views_sdc.tcl
@@ -42,7 +42,7 @@ Views
 
 The corners are those of sign-off. The slow corner is 1.08 V and 125 C (SRAMs at 1.08 V and 125 C), the fast corner 1.32 V and -40 C (SRAMs at 1.32 V and -55 C).
 
-.. list-table:: Build of the views on the R11 databases (make views, seconds)
+.. list-table:: Build of the views on the R15 databases (make views, seconds)
    :header-rows: 1
 
    * - Group
@@ -50,53 +50,53 @@ The corners are those of sign-off. The slow corner is 1.08 V and 125 C (SRAMs at
      - Final
    * - layout, with the SRAM comparison
      - 11
-     - 15
+     - 11
    * - abstract
      - 3
-     - 7
+     - 4
    * - netlists and parasitics
      - 2
      - 1
    * - timing model, slow
+     - 19
      - 21
-     - 27
    * - timing model, fast
-     - 23
-     - 26
+     - 19
+     - 22
    * - constraints, functional
      - 27
-     - 31
+     - 29
    * - constraints, shift
-     - 26
-     - 30
+     - 21
+     - 24
    * - total
-     - 113
-     - 137
+     - 102
+     - 112
 
-.. list-table:: Sizes of the views, R11
+.. list-table:: Sizes of the views, R15
    :header-rows: 1
 
    * - View
      - Base
      - Final
    * - GDS
-     - 50.8 MB
-     - 55.6 MB
+     - 49.3 MiB
+     - 53.6 MiB
    * - LEF
-     - 61 kB
-     - 61 kB
+     - 61 KiB
+     - 61 KiB
    * - each Liberty model
-     - 285 kB
-     - 285 kB
+     - 285 KiB
+     - 285 KiB
    * - netlist without / with supply pins
-     - 5.9 / 7.2 MB
-     - 6.5 / 8.0 MB
+     - 5.7 / 7.0 MiB
+     - 6.3 / 7.7 MiB
    * - each SPEF
-     - 45 MB
-     - 50 MB
+     - 43 MiB
+     - 48 MiB
    * - each SDC
-     - 5 to 6 kB
-     - 5 to 6 kB
+     - 5 to 6 KiB
+     - 5 to 6 KiB
 
 Layout
 ~~~~~~
@@ -121,7 +121,7 @@ Each model is written by OpenSTA's ``write_timing_model`` from the routed databa
 Constraints
 ~~~~~~~~~~~
 
-Each SDC is the block's own constraint file for its mode, with the sign-off helper replaced by the register that each clock's budgets are measured from. It keeps the clocks and their relation, the mode settings, drivers and loads, derates, port budgets and every exception with its reason as a comment. Read it with the netlist and a SPEF, because it names register pins inside the block. On these views it gives exactly the slacks of the session that wrote the timing models (``make check-views-read``).
+Each SDC is the block's own constraint file for its mode, with the sign-off helper replaced by the register that each clock's budgets are measured from. It keeps the clocks and their relation, the mode settings, drivers and loads, derates, port budgets and every exception with its reason as a comment. Read it with the netlist and a SPEF, because it names register pins inside the block. On the R11 views it gave exactly the slacks of the session that wrote the timing models (``make check-views-read``), but on the R15 views it does not. Read with the netlist and the slow extraction, the functional SDC gives setup +0.103 and hold +0.110 ns in the base revision and +0.094 and -0.025 ns in the final one, where the sessions that wrote the slow models found +0.211 and +0.194 ns and +0.398 and +0.052 ns. Note that the check reads the kit's standard-cell Liberty, while the flow has read the platform's copy since run R14.
 
 Pins
 ----
@@ -212,7 +212,7 @@ Clocks
 
 Every port budget is measured from the clock's arrival at the block's registers, not at its pin. Balance each clock pin of the block so that its registers see an edge together with your registers of the same clock, which means that the pin is reached earlier than your registers by the block's insertion delay. The insertion delay below is the midpoint of the model's minimum and maximum clock tree path. The minimum of clk_core is set by the SRAM clock pins, which lead the flops on purpose (see below), so do not balance to it.
 
-.. list-table:: Insertion delay from the timing models, R11 (ns, midpoint and range)
+.. list-table:: Insertion delay from the timing models, R15 (ns, midpoint and range)
    :header-rows: 1
 
    * - Clock
@@ -221,22 +221,22 @@ Every port budget is measured from the clock's arrival at the block's registers,
      - Final, slow
      - Final, fast
    * - clk_core
-     - 2.998 (2.400 to 3.596)
-     - 1.250 (0.983 to 1.517)
-     - 3.229 (2.570 to 3.888)
-     - 1.327 (1.058 to 1.596)
+     - 3.118 (2.528 to 3.708)
+     - 1.330 (1.075 to 1.585)
+     - 3.401 (2.819 to 3.982)
+     - 1.400 (1.193 to 1.607)
    * - clk_reg
-     - 3.290 (3.180 to 3.400)
-     - 1.338 (1.286 to 1.390)
-     - 3.494 (3.361 to 3.627)
-     - 1.407 (1.348 to 1.466)
+     - 3.501 (3.373 to 3.629)
+     - 1.459 (1.412 to 1.506)
+     - 3.749 (3.598 to 3.901)
+     - 1.559 (1.496 to 1.622)
    * - clk_tdec
-     - 1.083 (0.976 to 1.191)
-     - 0.454 (0.401 to 0.508)
-     - 1.156 (1.016 to 1.296)
-     - 0.471 (0.415 to 0.527)
+     - 1.176 (1.063 to 1.289)
+     - 0.496 (0.450 to 0.542)
+     - 1.165 (1.061 to 1.269)
+     - 0.482 (0.438 to 0.526)
 
-.. list-table:: Clock pin capacitance from the timing models, R11 (pF)
+.. list-table:: Clock pin capacitance from the timing models, R15 (pF)
    :header-rows: 1
 
    * - Clock
@@ -245,58 +245,60 @@ Every port budget is measured from the clock's arrival at the block's registers,
      - Final, slow
      - Final, fast
    * - clk_core
-     - 0.2129
-     - 0.1682
-     - 0.1688
-     - 0.1294
+     - 0.1779
+     - 0.1478
+     - 0.2061
+     - 0.1700
    * - clk_reg
-     - 0.0148
-     - 0.0141
-     - 0.0163
-     - 0.0152
+     - 0.0180
+     - 0.0176
+     - 0.0164
+     - 0.0155
    * - clk_tdec
-     - 0.0827
-     - 0.0769
-     - 0.1066
-     - 0.0937
+     - 0.0211
+     - 0.0217
+     - 0.0208
+     - 0.0214
 
 Skew between clk_core and clk_reg
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Paths between clk_core and clk_reg are timed with both edges aligned at the pins, so any skew between the two pins adds to them directly. A later clk_reg eats into the hold slack from clk_core to clk_reg and the setup slack from clk_reg to clk_core, and an earlier clk_reg eats into the other two. The worst slacks of those paths (build/REV/views/clock_crossings_CORNER.rpt) therefore bound the skew that you may leave between the two pins. The slacks already contain the block's 250 ps setup and 50 ps hold uncertainty.
 
-.. list-table:: Skew allowed at the pins, clk_reg against clk_core, R11 (ns)
+.. list-table:: Skew allowed at the pins, clk_reg against clk_core, R15 (ns)
    :header-rows: 1
 
    * - Revision and corner
      - clk_reg later by at most
      - clk_reg earlier by at most
    * - base, slow
-     - 0.380
-     - 0.669
+     - 0.395
+     - 0.713
    * - base, fast
-     - 0.102
-     - 0.140
+     - 0.109
+     - 0.239
    * - final, slow
-     - 0.149
-     - 0.743
+     - 0.304
+     - 0.841
    * - final, fast
-     - 0.085
-     - 0.178
+     - 0.054
+     - 0.287
 
-To serve both revisions, keep clk_reg between 0.140 ns earlier and 0.085 ns later than clk_core at the pins. Inside the block, the clk_reg registers' mean latency is held within 0.1 ns of the clk_core mean at both corners (``make check-clocks``: +0.048 and +0.062 ns in the base revision, +0.021 and +0.028 ns in the final one, R11).
+The fast corner sets every limit, through the hold slacks in both directions. To serve both revisions, keep clk_reg between 0.239 ns earlier and 0.054 ns later than clk_core at the pins.
+
+Inside the block, the clk_reg registers' mean latency should lie within 0.1 ns of the clk_core mean at both corners, and in run R15 it does not. ``make check-clocks`` fails on both revisions, because clk_reg's mean latency is 0.194 ns (slow) and 0.101 ns (fast) behind clk_core's in the base revision and 0.184 and 0.104 ns behind in the final one. The allowance above is measured on the block as built, so it already contains this offset. The offset costs hold slack on the paths from clk_core to clk_reg, which set the later limit.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
 
-The SRAM clock pins are driven about 0.7 ns ahead of the flops around them at the slow corner, because the SRAMs' data-in hold is 1.05 ns there. This is internal to the block and needs nothing from you, but it is why the model's minimum clock tree path of clk_core lies some 0.6 ns below its midpoint. ``make check-clocks`` found the SRAM clocks 0.543 to 0.877 ns ahead in the base revision and 0.591 to 0.914 ns in the final one (R11, slow corner).
+The SRAM clock pins are driven about 0.7 ns ahead of the flops around them at the slow corner, because the SRAMs' data-in hold is 1.05 ns there. This is internal to the block and needs nothing from you, but it is why the model's minimum clock tree path of clk_core lies some 0.6 ns below its midpoint. ``make check-clocks`` found the SRAM clocks 0.610 to 0.847 ns ahead in the base revision and 0.701 to 0.838 ns in the final one (R15, slow corner).
 
 Port budgets
 ------------
 
 The block leaves the budgets below to the logic outside it, against the clock at its registers. ``make check-port-budgets`` holds each port of the Liberty models to them: the model's setup at the pin plus the budget, the insertion delay and 250 ps uncertainty must fit the period, and so must the clock-to-output delay at 10 fF less the insertion delay, plus the budget and the uncertainty. Hold is judged with the minimum budget of 0 and 50 ps uncertainty. The slack columns give the worst port of each interface.
 
-.. list-table:: Port budgets and the models' worst slack, R11 (ns)
+.. list-table:: Port budgets and the models' worst slack, R15 (ns)
    :header-rows: 1
 
    * - Interface
@@ -309,92 +311,92 @@ The block leaves the budgets below to the logic outside it, against the clock at
    * - REG link inputs
      - clk_core
      - 3.3 in
-     - 1.440
-     - 1.262
-     - 0.202
-     - 0.297
+     - 1.260
+     - 1.214
+     - 0.171
+     - 0.159
    * - ``demap_ready``
      - clk_core
      - 3.3 out
-     - 3.695
-     - 3.857
+     - 3.433
+     - 3.275
      -
      -
    * - subframe strobe, ``sf_sfn``, ``sf_subframe``
      - clk_core
      - 4.5 in
-     - 1.820
-     - 1.559
-     - 0.305
-     - 0.283
+     - 1.873
+     - 1.840
+     - 0.255
+     - 0.300
    * - DCI link outputs
      - clk_core
      - 4.2 out
-     - 0.441
-     - 0.421
+     - 0.836
+     - 0.927
      -
      -
    * - ``dci_ready``
      - clk_core
      - 4.2 in
-     - 2.456
-     - 2.249
-     - 0.288
-     - 0.289
+     - 2.310
+     - 2.499
+     - 0.350
+     - 0.224
    * - MTCH stream outputs
      - clk_core
      - 3.8 out
-     - 2.626
-     - 2.774
+     - 2.831
+     - 3.003
      -
      -
    * - ``mtch_tready``
      - clk_core
      - 3.8 in
-     - 2.879
-     - 2.943
+     - 2.917
+     - 2.543
      - 0.227
-     - 0.242
+     - 0.398
    * - MCH link inputs
      - clk_tdec
      - 4.0 in
-     - 2.268
-     - 2.710
-     - 0.128
-     - 0.120
+     - 2.344
+     - 2.264
+     - 0.131
+     - 0.126
    * - ``tdec_ready``
      - clk_tdec
      - 4.0 out
-     - 4.068
-     - 4.406
+     - 3.876
+     - 3.608
      -
      -
    * - register port inputs
      - clk_reg
      - 8.3 in
-     - 3.219
-     - 2.651
+     - 3.068
+     - 2.572
      - 0.232
-     - 0.266
+     - 0.245
    * - register port outputs, ``csr_irq``
      - clk_reg
      - 8.3 out
-     - 6.597
-     - 6.193
+     - 6.333
+     - 6.357
      -
      -
    * - ``scan_in``, ``scan_out`` in the functional mode
      - chain clock
      - a quarter of its period, in and out
-     - 4.384
-     - 4.087
-     - 0.227
-     - 0.289
+     - 4.246
+     - 4.263
+     - 0.209
+     - 0.225
    * - ``rst_core_n``, ``rst_reg_n``, ``rst_tdec_n``
      - own clock
      - 0
-     - 6.593
-     - 6.514
+     - 6.713
+     - 6.463
      -
      -
 
@@ -426,7 +428,7 @@ Scan
 
 The block has full scan in eight chains, each in one clock domain, with no lockup latch. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 
-.. list-table:: Scan chains, R11 (flops)
+.. list-table:: Scan chains, R15 (flops)
    :header-rows: 1
 
    * - Chains
@@ -435,8 +437,8 @@ The block has full scan in eight chains, each in one clock domain, with no locku
      - Final
    * - 0 to 5
      - clk_core
-     - 868 or 869 each
-     - 965 or 966 each
+     - 861 or 862 each
+     - 958 or 959 each
    * - 6
      - clk_reg
      - 338
@@ -446,7 +448,7 @@ The block has full scan in eight chains, each in one clock domain, with no locku
      - 569
      - 569
 
-To shift, set ``scan_en`` and ``test_mode`` to 1 and drive all three clocks from their pins at 25 MHz (40 ns). ``scan_en`` selects the chains and opens every clock gate through its test pin. ``test_mode`` bypasses the reset synchronizers, so each reset port reaches its flops directly and must be held inactive through a shift. The shift mode's SDC gives every scan and functional port a quarter of the shift period (10 ns) on the tester's side, in and out. ``make check-scan`` shifts a pattern through every chain of the final database by simulation. It passed on both revisions in run R11. In the functional mode both pins must be held at 0.
+To shift, set ``scan_en`` and ``test_mode`` to 1 and drive all three clocks from their pins at 25 MHz (40 ns). ``scan_en`` selects the chains and opens every clock gate through its test pin. ``test_mode`` bypasses the reset synchronizers, so each reset port reaches its flops directly and must be held inactive through a shift. The shift mode's SDC gives every scan and functional port a quarter of the shift period (10 ns) on the tester's side, in and out. ``make check-scan`` shifts a pattern through every chain of the final database by simulation. It passed on both revisions in run R11 and has not yet been run on the R15 databases. In the functional mode both pins must be held at 0.
 
 Power
 -----
@@ -455,7 +457,9 @@ The block's grid has Metal1 rails, horizontal Metal5 straps (1.6 um, every 45.36
 
 The block keeps its static IR drop within 3% of the supply on each rail at the workload's power, and both revisions passed sign-off's static IR check on that limit in run R11. Your grid's drop adds to this, so your own budget for the supply at the block's pins must leave room for the block's 3%.
 
-.. list-table:: Power of each revision
+The power figures below are still those of run R11. The R15 figures will follow in the results table of the project README.
+
+.. list-table:: Power of each revision, R11
    :header-rows: 1
 
    * - Figure
@@ -487,7 +491,7 @@ The block keeps its static IR drop within 3% of the supply on each rail at the w
 Final revision as a drop-in
 ---------------------------
 
-``make check-lef-pins`` compares the two revisions' abstracts and finds the same outline (SIZE 1836.48 BY 1232.28) and all 383 PIN sections identical, the supply pins included (R11). You can therefore swap the final revision into the base revision's place without moving a wire. Its timing is not the same, though. Read its own models and SDC, and balance its clocks to its own insertion delays, which are about 0.23 ns longer at the slow corner (clk_core 3.229 against 2.998 ns). Its skew allowance between clk_core and clk_reg is the tighter one (0.085 ns).
+``make check-lef-pins`` compares the two revisions' abstracts and finds the same outline (SIZE 1836.48 BY 1232.28) and all 383 PIN sections identical, the supply pins included (R15). You can therefore swap the final revision into the base revision's place without moving a wire. Its timing is not the same, though. Read its own models and SDC, and balance its clocks to its own insertion delays. Those of clk_core and clk_reg are about 0.25 to 0.28 ns longer at the slow corner (clk_core 3.401 against 3.118 ns). Its skew allowance between clk_core and clk_reg is the tighter one (0.054 ns).
 
 Checks of the views
 -------------------
@@ -497,27 +501,30 @@ Checks of the views
 
    * - Command
      - What it checks
-     - Result, R11
+     - Result
    * - ``make check-lef-pins``
      - outline and PIN sections of the two abstracts, compared as the database pin comparison does
-     - pass, 383 pins identical
+     - pass, 383 pins identical (R15)
    * - ``make REV=base check-port-budgets`` (and final)
      - every port of both models against its budget, as above
-     - pass, 564 checks on 70 port classes at each corner of each revision
+     - pass, 564 checks on 70 port classes at each corner of each revision (R15)
    * - ``make REV=base check-views-read`` (and final)
      - the LEF read by OpenROAD, each Liberty model by OpenSTA and Yosys, each SDC by OpenSTA with the netlist and the slow extraction, and the functional slacks against those of the session that wrote the slow model
-     - pass, no warning or error from any reader on either revision, setup +0.303 and +0.286 ns, hold +0.066 and +0.060 ns
+     - fail on both revisions (R15). No reader gives a warning or error, but the functional slacks differ from the model sessions' (see Constraints). In R11 the check passed with setup +0.303 and +0.286 ns and hold +0.066 and +0.060 ns.
    * - ``make check-lef-pins-bad``, ``check-port-budgets-bad``, ``check-views-read-bad``
      - each check on a broken copy: dci_valid moved to Metal4, a setup of 6 ns on demap_data[0], clk_core on Metal9
-     - each fails on the broken item, as it must
+     - each fails on the broken item, as it must (R11)
 
 A warning that a reader prints fails ``make check-views-read`` unless the check's own list names it with a reason. The list is empty, because no reader prints a warning on these views.
 
 Open items
 ----------
 
-- The idle standard-cell power is 35.8% of the workload's in the final revision and 36.1% in the base one, against the specification's 15% (R11). Nearly all of it is the ungated part of the clock trees.
+- The idle standard-cell power is 35.8% of the workload's in the final revision and 36.1% in the base one, against the specification's 15% (R11). Nearly all of it is the ungated part of the clock trees. The R15 figures are not given here yet.
+- clk_reg's mean latency inside the block lies more than 0.1 ns behind clk_core's in both revisions at both corners, so ``make check-clocks`` fails (R15, see Skew between clk_core and clk_reg).
+- ``make check-views-read`` fails on both R15 revisions, because the integration SDC gives other slacks than the model sessions (see Constraints).
+- ``make check-scan`` has not been run on the R15 databases.
 - The IR-drop figure behind the passed check is not in the run record of R11, only its verdict.
 - The timing models leave out the block's derates and uncertainty and have no power data, and there is no model of the shift mode.
 - The integration SDC names register pins inside the block, so it applies with the netlist, not with a timing model alone.
-- All views here come from the R11 databases. They will be rebuilt with the next layouts, and every figure above changes with them.
+- All views here come from the R15 databases. They will be rebuilt with the next layouts, and every figure above changes with them.

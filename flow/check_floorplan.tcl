@@ -217,14 +217,15 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_*df* $master]} {
         incr flops
-        if {$master ne "sg13g2_sdfrbpq_1"} { lappend plain [$inst getName] }
+        if {![string match sg13g2_sdfrbpq_* $master]} { lappend plain [$inst getName] }
     }
-    if {$master eq "sg13g2_sdfrbpq_1" || $master eq "sg13g2_slgcp_1"} {
+    # Placement may give a scan flop a stronger drive, which keeps it a scan flop
+    if {[string match sg13g2_sdfrbpq_* $master] || $master eq "sg13g2_slgcp_1"} {
         set net [[$inst findITerm SCE] getNet]
         if {$net eq "NULL" || [through_buffers $net] ne $scan_port} { lappend loose [$inst getName] }
     }
 }
-judge [expr {![llength $plain]}] "scan flops" [expr {[llength $plain] ? "[llength $plain] of $flops flops are not sg13g2_sdfrbpq_1" : "$flops flops, every one sg13g2_sdfrbpq_1"}]
+judge [expr {![llength $plain]}] "scan flops" [expr {[llength $plain] ? "[llength $plain] of $flops flops are not scan flops (sg13g2_sdfrbpq_*)" : "$flops flops, every one a scan flop (sg13g2_sdfrbpq_*)"}]
 judge [expr {![llength $loose]}] "scan enable" [expr {[llength $loose] ? "[llength $loose] SCE pins off scan_en: [lrange $loose 0 9]" : "every flop and clock gate SCE on scan_en"}]
 
 if {$failures} {

@@ -237,5 +237,25 @@ Each run that decided something has a record in this folder. Figures are from th
      - not run
      - not run
      - 935,895 and 831,601
+   * - R15
+     - c5975f7
+     - base
+     - rebuild from synthesis to sign-off (eighth root gate, free-running branches, fitted estimates); SIGNOFF PASS
+     - +0.211
+     - 0
+     - +0.056
+     - 0
+     - 0 (deck and router)
+     - 818,140
+   * - R15
+     - c5975f7
+     - final
+     - rebuild from synthesis to sign-off, as base; SIGNOFF PASS
+     - +0.398
+     - 0
+     - +0.049
+     - 0
+     - 0 (deck and router)
+     - 916,090
 
-Records: r01_acs_sizing.rst (R01, R02), r03_plan_outline.rst, r04_resized_outline.rst, r05_pcfich_register.rst, r06_final_placed.rst, r07_routed_base.rst, signoff_base.rst, r08_base_routed.rst, r09_final_routed.rst, r10_eco.rst, signoff_r10.rst, r11_eco_rc.rst, signoff_r11.rst, r12_idle_clock.rst, r13_rc_estimate.rst, r14_timing_correlation.rst.
+Records: r01_acs_sizing.rst (R01, R02), r03_plan_outline.rst, r04_resized_outline.rst, r05_pcfich_register.rst, r06_final_placed.rst, r07_routed_base.rst, signoff_base.rst, r08_base_routed.rst, r09_final_routed.rst, r10_eco.rst, signoff_r10.rst, r11_eco_rc.rst, signoff_r11.rst, r12_idle_clock.rst, r13_rc_estimate.rst, r14_timing_correlation.rst, r15_idle_rebuild.rst.

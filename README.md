@@ -2,39 +2,40 @@
 
 Vistula-PDCCH is the LTE eMBMS and 5G broadcast control-region decoder and MCH extractor of a broadcast receiver modem, built as one flat hard block in IHP SG13G2 at 120 MHz with seven SRAMs. It takes soft REGs from the demapper, resolves the CFI from PCFICH, searches the common and UE-specific search spaces with one tail-biting Viterbi decoder (32 add-compare-select units), posts every DCI whose CRC matches a programmed RNTI, decodes PBCH, and parses MCH transport blocks into MTCH and MCCH SDUs on AXI4-Stream. It comes in two revisions with identical pins in one outline: the base revision, and the final revision, which adds SC-PTM reception (G-RNTI table, SC-RNTI and SC-MCCH occasions).
 
-![Routed base revision, run R11](runs/r11_routed_base.png)
+![Routed base revision, run R15](runs/r15_routed_base.png)
 
 ## Targets and results
 
-Sign-off figures come from `signoff run` on the routed and repaired databases of both revisions (run R11, flow of commit f735f56 with the bench of af68e32, RTL of d37e6dd), recorded in runs/signoff.csv and runs/signoff_r11.rst. Other rows name their run; runs/index.rst lists every run.
+Both revisions were rebuilt from synthesis in run R15 (flow of commit c5975f7, whose content stamps every stage of both build folders still matches, RTL of 5fe5cb6) and signed off on their routed, repaired databases with `signoff run` 1.6d, recorded in runs/signoff.csv and runs/r15_idle_rebuild.rst. Other rows name their run; runs/index.rst lists every run.
 
 | Target | Limit | Base | Final | Run | State |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | R11 | met |
-| setup, all modes and corners, extracted | 0 ns, 250 ps uncertainty, 5% derates | +0.421 ns | +0.398 ns | R11 | met |
-| hold | 0 ns, 50 ps uncertainty | +0.081 ns | +0.086 ns | R11 | met |
-| slew, capacitance, fanout | Liberty's, fanout 8 | no miss | no miss | R11 | met |
-| DRC, LVS, routing, antennas | clean | pass | pass | R11 | met |
-| static IR drop, equivalence, crossings, gate-level bench | pass | pass | pass | R11 | met |
-| workload power | recorded | 18.37 mW | 18.19 mW | R11 | recorded |
-| idle power, final netlist | 15% of the workload's standard-cell power | not judged | 35.8% (5.886 against 16.444 mW) | R11 | open |
+| sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks | R15 | met |
+| setup, all modes and corners, extracted | 0 ns, 250 ps uncertainty, 5% derates | +0.211 ns | +0.398 ns | R15 | met |
+| hold | 0 ns, 50 ps uncertainty | +0.056 ns | +0.049 ns | R15 | met |
+| slew, capacitance, fanout | Liberty's, fanout 8 | no miss | no miss | R15 | met |
+| DRC, LVS, routing, antennas | clean | pass | pass | R15 | met |
+| static IR drop, worst rail | 3% | 0.069% (0.83 mV) | 0.070% (0.83 mV) | R15 | met |
+| equivalence, crossings, gate-level bench | pass | pass | pass | R15 | met |
+| outline (locked goal on die area) | one for both, about 3:2 | die 1,836.48 x 1,232.28 um, core 1,816.32 x 1,209.60 um | the same, identical pins (make pin-diff, make check-lef-pins) | R15 | met |
+| workload power, sign-off | recorded | 14.63 mW | 14.72 mW | R15 | recorded |
+| idle power, standard cells, typical corner | 15% of the workload's | @IDLE_BASE@ | @IDLE_FINAL@ | R15 | @IDLE_STATE@ |
+| flops behind clock gates | 85% | 98.6% | 98.8% | make check-gating, R15 | met |
 | search of 44 blind decodes | 30,000 cycles | 16,054 | 16,054 | bench | met |
 | cycles per blind decode, 32 units | 650 | 554 | 554 | bench | met |
-| utilization by the plan's definition | near 50% / 54% | 48.2% | 54.1% | R08, R09 | met |
-| outline | about 3:2, one for both | core 1,816.32 x 1,209.60 um, die 1,836.48 x 1,232.28 um | the same, same pins | R08, R09 | fixed |
-| logic cells | about 29,000 / 31,500 | 34,835 | 38,311 | R05 / R04 | 20% over, see runs/r01_acs_sizing.rst |
-| testbench, twelve runs, and coverage | all pass, 90% | pass, 99.5% lines, 98.2% branches | pass, 99.5% lines, 98.2% branches | R11 | met |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | R11 | met |
-| flops behind clock gates | 85% | 98.0% | 98.2% | make check-gating | met |
-| no unknown control output after reset | none | none | none | make check-xprop | met |
+| utilization by the plan's definition | near 50% / 54% | 48.3% | 54.2% | R15 | met |
+| logic cells (plan's count) | about 29,000 / 31,500 | 35,069 | 38,524 | R15 | over the estimate, see doc/plan.rst |
+| testbench, coverage | all pass, 90% | pass, 99.5% lines, 98.2% branches | the same | R15 | met |
+| mutants, all / control | 26 of 30, 14 of 20 | 30 of 30 (96.7% by the main bench alone), 18 of 20 | the same | R15 | met |
+| SRAM clock lead, clk_reg balance (make check-clocks) | 0.7 +/- 0.25 ns, 0.1 ns | lead met; clk_reg 0.194 ns late (slow) | lead met; clk_reg 0.184 ns late (slow) | R15 | open |
+
+The logic-cell figure is the plan's count of mapped cells without buffers and ties; sign-off's `synth_cells` counts every cell of the flattened netlist (36,663 and 40,392) against the locked ceiling of 58,000 and 63,000.
 
 ## Status
 
-The base revision's RTL is frozen at commit 427ddd6; the one change since, the registered PCFICH c_init (d37e6dd), has its reason in doc/plan.rst.
+Closed: both revisions are signed off on the layouts of run R15 (SIGNOFF PASS, with the locked die-area goal and the committed LEF and Liberty views compared by sign-off's rebuilt check). The rebuild cut the free-running clock tree: an eighth root gate and gated register views in the RTL, and a clock tree step of the flow's own (flow/cts_free.tcl) that builds the free-running branches from small buffers and delay cells and moves each root gate's latency padding below the gate. The clock tree probe of the placed final revision fell from 3.484 mW (R12) to 0.574 mW. The estimates are fitted to the extraction (R13) and the flow times with sign-off's Liberty and RC scaling (R14), so the routed design landed within 0.15 ns of its global-route estimate and the ECO rounds fixed only hold and electrical leftovers. The hand-off views (`make views`) and doc/integration.rst are built from these databases.
 
-Closed: both revisions are signed off (SIGNOFF PASS on their routed databases, run R11). They are routed in one outline with identical pins, each with a GDS and a full sign-off report in both modes. The specification, the review table, the reference model and its cases, the RTL of both revisions, the testbench (now with partial register write strobes), coverage and mutants pass. `make signoff` has run as one command on a clean checkout, twice (runs/signoff_r11.rst). Its last run passed every sign-off run and project check but the idle-power one, with every stage kept by its content stamp since run R11.
-
-Open, each in signoff/pending with its figure: the idle run's standard-cell power is 35.8% of the workload's against a limit of 15%. Nearly all of it is the ungated clock tree, whose latency-balancing delay buffers and register tree are sg13g2_buf_16 cells toggling on every edge; runs/r12_idle_clock.rst gives the analysis and the probes of other tree settings, none of which reaches the limit by the choice of buffers alone. The locked planned cell counts are twice the specification's. Both make signoff runs reused the build folder of run R11, whose stages their content stamps kept, so make signoff has not been timed from an empty build folder.
+Open, each in signoff/pending with its figure: @IDLE_OPEN@ The project's clock check finds clk_reg's mean latency 0.194 ns (base) and 0.184 ns (final) behind clk_core's at the slow corner, over its own limit of 0.1 ns, although sign-off's clocks and slack checks pass; the delay cells of the clk_reg branches read slower once routed than their placement estimate. The views check (make check-views-read) fails on the base revision by 2 ps of hold between the integration constraints and the model session (0.196 against 0.194 ns), not yet explained. Release 1.0 from an empty build folder has not been run: `make signoff` has not been timed from an empty folder, and R15 ran stage by stage in a build folder whose stamps were all renewed by the changes.
 
 ## Using the repository
 
