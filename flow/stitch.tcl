@@ -26,8 +26,9 @@ proc clock_port {net} {
 # The root-gated clocks and the fine gates below them all come from clk_core.
 set chain_plan {clk_core {0 1 2 3 4 5} clk_reg {6} clk_tdec {7}}
 set domains [dict create]
+# Placement's repair may give a scan flop a stronger drive, and it is stitched like the others.
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} continue
+    if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} continue
     set port [clock_port [[$inst findITerm CLK] getNet]]
     if {![dict exists $chain_plan $port]} {
         stage_fail "flop [$inst getName] is clocked from '$port', which has no chain"
@@ -168,7 +169,7 @@ close $channel
 # Check every flop and scan port
 set unstitched 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} continue
+    if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} continue
     set scd [[$inst findITerm SCD] getNet]
     if {$scd eq [[$inst findITerm Q] getNet]} { incr unstitched }
 }

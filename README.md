@@ -6,7 +6,7 @@ Vistula-PDCCH is the LTE eMBMS and 5G broadcast control-region decoder and MCH e
 
 ## Targets and results
 
-Both revisions were rebuilt from synthesis in run R15 (flow of commit c5975f7, whose content stamps every stage of both build folders still matches, RTL of 5fe5cb6) and signed off on their routed, repaired databases with `signoff run` 1.6d, recorded in runs/signoff.csv and runs/r15_idle_rebuild.rst. Other rows name their run; runs/index.rst lists every run.
+Both revisions were rebuilt from synthesis in run R15 (flow of commit c5975f7, RTL of 5fe5cb6; the stitch step changed after it, so the next build reruns from placement) and signed off on their routed, repaired databases with `signoff run` 1.6d, recorded in runs/signoff.csv and runs/r15_idle_rebuild.rst. Other rows name their run; runs/index.rst lists every run.
 
 | Target | Limit | Base | Final | Run | State |
 |---|---|---|---|---|---|
@@ -27,6 +27,7 @@ Both revisions were rebuilt from synthesis in run R15 (flow of commit c5975f7, w
 | logic cells (plan's count) | about 29,000 / 31,500 | 35,069 | 38,524 | R15 | over the estimate, see doc/plan.rst |
 | testbench, coverage | all pass, 90% | pass, 99.5% lines, 98.2% branches | the same | R15 | met |
 | mutants, all / control | 26 of 30, 14 of 20 | 30 of 30 (96.7% by the main bench alone), 18 of 20 | the same | R15 | met |
+| full scan, shift through every chain (make check-scan) | every flop on a chain | 24 flops on no chain | 25 flops on no chain | R15 | open |
 | SRAM clock lead, clk_reg balance (make check-clocks) | 0.7 +/- 0.25 ns, 0.1 ns | lead met; clk_reg 0.194 ns late (slow) | lead met; clk_reg 0.184 ns late (slow) | R15 | open |
 
 The logic-cell figure is the plan's count of mapped cells without buffers and ties; sign-off's `synth_cells` counts every cell of the flattened netlist (36,663 and 40,392) against the locked ceiling of 58,000 and 63,000.
@@ -35,7 +36,7 @@ The logic-cell figure is the plan's count of mapped cells without buffers and ti
 
 Closed: both revisions are signed off on the layouts of run R15 (SIGNOFF PASS, with the locked die-area goal and the committed LEF and Liberty views compared by sign-off's rebuilt check). The rebuild cut the free-running clock tree: an eighth root gate and gated register views in the RTL, and a clock tree step of the flow's own (flow/cts_free.tcl) that builds the free-running branches from small buffers and delay cells and moves each root gate's latency padding below the gate. The clock tree probe of the placed final revision fell from 3.484 mW (R12) to 0.574 mW. The estimates are fitted to the extraction (R13) and the flow times with sign-off's Liberty and RC scaling (R14), so the routed design landed within 0.15 ns of its global-route estimate and the ECO rounds fixed only hold and electrical leftovers. The hand-off views (`make views`) and doc/integration.rst are built from these databases.
 
-Open, each in signoff/pending with its figure: @IDLE_OPEN@ The project's clock check finds clk_reg's mean latency 0.194 ns (base) and 0.184 ns (final) behind clk_core's at the slow corner, over its own limit of 0.1 ns, although sign-off's clocks and slack checks pass; the delay cells of the clk_reg branches read slower once routed than their placement estimate. The views check (make check-views-read) fails on the base revision by 2 ps of hold between the integration constraints and the model session (0.196 against 0.194 ns), not yet explained. Release 1.0 from an empty build folder has not been run: `make signoff` has not been timed from an empty folder, and R15 ran stage by stage in a build folder whose stamps were all renewed by the changes.
+Open, each in signoff/pending with its figure: @IDLE_OPEN@ The project's clock check finds clk_reg's mean latency 0.194 ns (base) and 0.184 ns (final) behind clk_core's at the slow corner, over its own limit of 0.1 ns, although sign-off's clocks and slack checks pass; the delay cells of the clk_reg branches read slower once routed than their placement estimate. The views check (make check-views-read) fails on the base revision by 2 ps of hold between the integration constraints and the model session (0.196 against 0.194 ns), not yet explained. The scan check finds 24 (base) and 25 (final) flops on no chain: placement's repair sized them to sg13g2_sdfrbpq_2 and the stitch step took only the drive-1 scan flop, so full scan is not met in the R15 layouts; flow/stitch.tcl now stitches every drive, which takes effect at the next rebuild from placement (the floorplan check had flagged the same flops as not sg13g2_sdfrbpq_1 and now counts scan flops of any drive). Release 1.0 from an empty build folder has not been run: `make signoff` has not been timed from an empty folder, and R15 ran stage by stage in a build folder whose stamps were all renewed by the changes.
 
 ## Using the repository
 
