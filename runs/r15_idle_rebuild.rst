@@ -122,4 +122,4 @@ Project checks
 
 The clk_reg balance was +0.031 ns after the clock tree on placement estimates. Once routed, the delay cells at the roots of the clk_reg branches and at its port read slower than estimated, and the clk_reg mean moved 0.16 ns later. A clock ECO that takes out about 0.19 ns at clk_reg's port was not made in this run. The views check's 2 ps difference was found after the check was changed to read the platform's standard-cell Liberty, which the flow and sign-off read since R14 (before that change it read the kit's release and differed by up to 0.3 ns); its cause was not found.
 
-The scan check's miss has one cause in both revisions. With the fitted estimates, placement's design repair sized the ingress's beat_data flops, which drive long nets, to sg13g2_sdfrbpq_2, and flow/stitch.tcl stitched only sg13g2_sdfrbpq_1, so those flops kept their scan input tied and sign-off's structure check, which does not follow the chains, passed. The floorplan check flagged the same flops as not sg13g2_sdfrbpq_1; it now counts scan flops of any drive, and the stitch step stitches every drive. That fix changes the placement stage, so it takes effect at the next rebuild; the R15 layouts keep the miss.
+The scan check's miss has one cause in both revisions. With the fitted estimates, placement's design repair sized the ingress's beat_data flops, which drive long nets, to sg13g2_sdfrbpq_2, and flow/stitch.tcl stitched only sg13g2_sdfrbpq_1, so those flops kept their scan input tied and sign-off's structure check, which does not follow the chains, passed. The floorplan check flagged the same flops as not sg13g2_sdfrbpq_1; it now counts scan flops of any drive, and the stitch step stitches every drive. That fix changes the placement stage, so it takes effect at the next rebuild; the R15 layouts keep the miss. A placement of the base revision with the fixed step in a separate build folder has every one of its 6,099 scan flops on the eight chains (checks/scan_chains.tcl on its placed database: 865 or 866 flops on chains 0 to 5, 338 and 569 on chains 6 and 7).
