@@ -1,7 +1,7 @@
 Vistula-PDCCH integration notes
 ===============================
 
-Vistula-PDCCH is one hard block, cell ``vistula_pdcch``, with a die of 1,836.48 x 1,232.28 um and seven SRAMs inside. You place it once per chip. It comes in two revisions, base and final, with the same outline and pins, so the final revision replaces the base one in place. The views and every figure taken from them are from run R15, which rebuilt both revisions with an eighth root clock gate, a new clock tree structure and calibrated estimates. Sign-off, scan and power figures that have not been repeated on the R15 databases name run R11, the last signed-off databases. The figures will change when the blocks are rebuilt, and the views are then written again from the new databases.
+Vistula-PDCCH is one hard block, cell ``vistula_pdcch``, with a die of 1,836.48 x 1,232.28 um and seven SRAMs inside. You place it once per chip. It comes in two revisions, base and final, with the same outline and pins, so the final revision replaces the base one in place. The views and every figure taken from them are from run R15, which rebuilt both revisions with an eighth root clock gate, a new clock tree structure and calibrated estimates. Both revisions were signed off on the R15 databases (SIGNOFF PASS). The figures will change when the blocks are rebuilt, and the views are then written again from the new databases.
 
 Views
 -----
@@ -121,7 +121,7 @@ Each model is written by OpenSTA's ``write_timing_model`` from the routed databa
 Constraints
 ~~~~~~~~~~~
 
-Each SDC is the block's own constraint file for its mode, with the sign-off helper replaced by the register that each clock's budgets are measured from. It keeps the clocks and their relation, the mode settings, drivers and loads, derates, port budgets and every exception with its reason as a comment. Read it with the netlist and a SPEF, because it names register pins inside the block. On the R11 views it gave exactly the slacks of the session that wrote the timing models (``make check-views-read``), but on the R15 views it does not. Read with the netlist and the slow extraction, the functional SDC gives setup +0.103 and hold +0.110 ns in the base revision and +0.094 and -0.025 ns in the final one, where the sessions that wrote the slow models found +0.211 and +0.194 ns and +0.398 and +0.052 ns. Note that the check reads the kit's standard-cell Liberty, while the flow has read the platform's copy since run R14.
+Each SDC is the block's own constraint file for its mode, with the sign-off helper replaced by the register that each clock's budgets are measured from. It keeps the clocks and their relation, the mode settings, drivers and loads, derates, port budgets and every exception with its reason as a comment. Read it with the netlist and a SPEF, because it names register pins inside the block. Read with the netlist and the slow extraction, the functional SDC gives setup +0.211 and hold +0.196 ns in the base revision and +0.398 and +0.052 ns in the final one, where the sessions that wrote the slow models found +0.211 and +0.194 ns and +0.398 and +0.052 ns (``make check-views-read``, run R15). The 2 ps of the base revision's hold is over the check's limit of 1 ps and has not been explained.
 
 Pins
 ----
@@ -448,18 +448,16 @@ The block has full scan in eight chains, each in one clock domain, with no locku
      - 569
      - 569
 
-To shift, set ``scan_en`` and ``test_mode`` to 1 and drive all three clocks from their pins at 25 MHz (40 ns). ``scan_en`` selects the chains and opens every clock gate through its test pin. ``test_mode`` bypasses the reset synchronizers, so each reset port reaches its flops directly and must be held inactive through a shift. The shift mode's SDC gives every scan and functional port a quarter of the shift period (10 ns) on the tester's side, in and out. ``make check-scan`` shifts a pattern through every chain of the final database by simulation. It passed on both revisions in run R11 and has not yet been run on the R15 databases. In the functional mode both pins must be held at 0.
+To shift, set ``scan_en`` and ``test_mode`` to 1 and drive all three clocks from their pins at 25 MHz (40 ns). ``scan_en`` selects the chains and opens every clock gate through its test pin. ``test_mode`` bypasses the reset synchronizers, so each reset port reaches its flops directly and must be held inactive through a shift. The shift mode's SDC gives every scan and functional port a quarter of the shift period (10 ns) on the tester's side, in and out. ``make check-scan`` shifts a pattern through every chain of the final database by simulation. It passed on both revisions in run R11. On the R15 databases it fails, because 24 (base) and 25 (final) scan flops that placement sized to drive 2 were left off the chains; the stitch step is fixed for the next layouts. In the functional mode both pins must be held at 0.
 
 Power
 -----
 
 The block's grid has Metal1 rails, horizontal Metal5 straps (1.6 um, every 45.36 um) and the vertical TopMetal1 straps of the supply pins, in VDD and VSS pairs every 80 um. The SRAMs' supply pins are crossed by Metal5 stripes every 28 um, joined to TopMetal1. You join the TopMetal1 straps from your TopMetal2 grid. Feed every strap, with vias along its length, so that the block's drop is what its sign-off measured.
 
-The block keeps its static IR drop within 3% of the supply on each rail at the workload's power, and both revisions passed sign-off's static IR check on that limit in run R11. Your grid's drop adds to this, so your own budget for the supply at the block's pins must leave room for the block's 3%.
+The block keeps its static IR drop within 3% of the supply on each rail at the workload's power, and both revisions passed sign-off's static IR check on that limit in run R15, with 0.069% (base) and 0.070% (final) of the supply on the worst rail, ideal supplies at the TopMetal1 pins. Your grid's drop adds to this, so your own budget for the supply at the block's pins must leave room for the block's 3%.
 
-The power figures below are still those of run R11. The R15 figures will follow in the results table of the project README.
-
-.. list-table:: Power of each revision, R11
+.. list-table:: Power of each revision, R15
    :header-rows: 1
 
    * - Figure
@@ -469,24 +467,26 @@ The power figures below are still those of run R11. The R15 figures will follow 
      - Run
    * - workload power
      - base
-     - 18.37 mW
+     - 14.63 mW
      - sign-off's power check: final netlist with its extracted parasitics, the bench's workload run at 120 MHz
-     - R11
+     - R15
    * - workload power
      - final
-     - 18.19 mW
+     - 14.72 mW
      - as for the base revision
-     - R11
-   * - idle power, standard cells
-     - final
-     - 5.886 mW, 35.8% of the workload's 16.444 mW
-     - ``make check-idle-power``: idle and workload runs of the bench on the routed netlist, typical corner, extracted parasitics, standard cells only
-     - R11
+     - R15
    * - idle power, standard cells
      - base
-     - 6.020 mW, 36.1% of the workload's 16.655 mW
-     - the idle-power check's script (checks/idle_power.tcl) on the base revision's database, conditions as for the final revision
-     - R11
+     - 1.533 mW, 13.1% of the workload's 11.677 mW
+     - ``make check-idle-power``: idle and workload runs of the bench on the routed netlist, typical corner, extracted parasitics, standard cells only, every pin annotated from the runs
+     - R15
+   * - idle power, standard cells
+     - final
+     - 1.620 mW, 13.8% of the workload's 11.770 mW
+     - as for the base revision
+     - R15
+
+The idle figures assume that every reset is released. A held ``rst_tdec_n`` or register-domain reset keeps some root gates open (doc/plan.rst, Clock gating).
 
 Final revision as a drop-in
 ---------------------------
@@ -510,7 +510,7 @@ Checks of the views
      - pass, 564 checks on 70 port classes at each corner of each revision (R15)
    * - ``make REV=base check-views-read`` (and final)
      - the LEF read by OpenROAD, each Liberty model by OpenSTA and Yosys, each SDC by OpenSTA with the netlist and the slow extraction, and the functional slacks against those of the session that wrote the slow model
-     - fail on both revisions (R15). No reader gives a warning or error, but the functional slacks differ from the model sessions' (see Constraints). In R11 the check passed with setup +0.303 and +0.286 ns and hold +0.066 and +0.060 ns.
+     - final passes, base fails by 2 ps of hold (R15). No reader gives a warning or error (see Constraints).
    * - ``make check-lef-pins-bad``, ``check-port-budgets-bad``, ``check-views-read-bad``
      - each check on a broken copy: dci_valid moved to Metal4, a setup of 6 ns on demap_data[0], clk_core on Metal9
      - each fails on the broken item, as it must (R11)
@@ -520,11 +520,9 @@ A warning that a reader prints fails ``make check-views-read`` unless the check'
 Open items
 ----------
 
-- The idle standard-cell power is 35.8% of the workload's in the final revision and 36.1% in the base one, against the specification's 15% (R11). Nearly all of it is the ungated part of the clock trees. The R15 figures are not given here yet.
 - clk_reg's mean latency inside the block lies more than 0.1 ns behind clk_core's in both revisions at both corners, so ``make check-clocks`` fails (R15, see Skew between clk_core and clk_reg).
-- ``make check-views-read`` fails on both R15 revisions, because the integration SDC gives other slacks than the model sessions (see Constraints).
-- ``make check-scan`` has not been run on the R15 databases.
-- The IR-drop figure behind the passed check is not in the run record of R11, only its verdict.
+- ``make check-views-read`` fails on the base revision of R15: with the platform's standard-cell Liberty, which the check now reads as the flow does, the integration SDC gives 0.196 ns of hold at the slow corner where the model session gives 0.194 ns, 2 ps over the check's limit. The final revision passes.
+- ``make check-scan`` fails on the R15 databases: 24 (base) and 25 (final) scan flops that placement sized to drive 2 are on no chain. The stitch step is fixed for the next layouts; until then the scan chain lengths above leave those flops out.
 - The timing models leave out the block's derates and uncertainty and have no power data, and there is no model of the shift mode.
 - The integration SDC names register pins inside the block, so it applies with the netlist, not with a timing model alone.
 - All views here come from the R15 databases. They will be rebuilt with the next layouts, and every figure above changes with them.

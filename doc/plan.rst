@@ -91,7 +91,7 @@ The base revision's RTL is frozen at commit 427ddd6, after the bench, coverage a
 Changes after the freeze:
 
 - d37e6dd: the PCFICH c_init is registered and the Gold sequence loaded a cycle later, with all 32 scrambling bits read at once from the generator's state. Reason: run R06, whose worst placed path (-3.33 ns in the final revision) ran through the c_init multiply and the 1600-step jump. Both revisions share the unit; the bench, coverage and mutants were run again on both, and both were laid out anew from this RTL (runs R08 and R09).
-- e9fc334, 5fe5cb6: an eighth root gate (``status``) carries the contexts and skip record of reg_buffer, mcch_tracker and status_counters, the REG SRAM capture flops move to the ``dematch`` gate and the read side of mch_fifo to the ``mch`` gate, and the register views of csr_regs and the MCH FIFO pointers load only when their value changes. Reason: run R12, whose idle run spent 35.8% of the workload's standard-cell power (5.886 mW against 16.443 mW, final revision) against the limit of 15%. Most of it is the clk_core tree that runs on every edge, built to balance the registers and fine gates on the free-running branch against the gated ones, and 0.833 mW of registers clocked on every edge, 103 of them the register views. In the synthesized netlist of either revision the free-running clk_core sinks fall from 77 flops and 17 fine gates to 54 flops and one fine gate. The bench and coverage were run again on both revisions. The mutants and a new layout of either revision are still to be run. Its review (Design review, G1 to G7) changed only the text of this plan and of the interface.
+- e9fc334, 5fe5cb6: an eighth root gate (``status``) carries the contexts and skip record of reg_buffer, mcch_tracker and status_counters, the REG SRAM capture flops move to the ``dematch`` gate and the read side of mch_fifo to the ``mch`` gate, and the register views of csr_regs and the MCH FIFO pointers load only when their value changes. Reason: run R12, whose idle run spent 35.8% of the workload's standard-cell power (5.886 mW against 16.443 mW, final revision) against the limit of 15%. Most of it is the clk_core tree that runs on every edge, built to balance the registers and fine gates on the free-running branch against the gated ones, and 0.833 mW of registers clocked on every edge, 103 of them the register views. In the synthesized netlist of either revision the free-running clk_core sinks fall from 77 flops and 17 fine gates to 54 flops and one fine gate. The bench, coverage and mutants were run again on both revisions, and both were laid out anew from this RTL (run R15), where the idle power is 13.1% (base) and 13.8% (final) of the workload's. Its review (Design review, G1 to G7) changed only the text of this plan and of the interface.
 
 Units
 -----

@@ -43,6 +43,42 @@ Clock tree probes
 
 Attempt 2 showed where the rest went: 22 sg13g2_buf_16 stayed on the ungated part, 12 of them the builder's padding above the smaller root gates (the pcfich gate's clock arrived 1.1 ns after the viterbi gate's). Attempt 3 removes them and meets the stopping rule. The flow of R12 gave 3.484 mW on the same probe.
 
+Idle power
+----------
+
+``make REV=base check-idle-power`` and ``make REV=final check-idle-power`` run the bench's idle and workload runs on each routed netlist and analyse them at the typical corner with the extracted parasitics, standard cells only. The bench is now traced with ``--trace-underscore``, so that every pin takes its activity from the run; before, 100,085 of 167,635 pins of R11's final netlist had none, and the analysis gave them default activities. The check prints the annotated share and fails on any clock pin without activity (``make check-idle-power-bad-trace`` shows it failing).
+
+.. list-table:: Idle against workload, standard cells, typical corner
+   :header-rows: 1
+
+   * - Netlist
+     - Pins annotated
+     - Idle (mW)
+     - Workload (mW)
+     - Share
+   * - R11 final, as reported in R12
+     - 67,550 of 167,635
+     - 5.886
+     - 16.444
+     - 35.8%
+   * - R11 final, every pin annotated
+     - 167,635 of 167,635
+     - 5.886
+     - 15.278
+     - 38.5%
+   * - R15 base
+     - 150,497 of 150,497
+     - 1.533
+     - 11.677
+     - 13.1%
+   * - R15 final
+     - 165,871 of 165,871
+     - 1.620
+     - 11.770
+     - 13.8%
+
+Full annotation left R11's idle figure as it was and lowered its workload, so R12's estimate of an error of up to 0.3 mW in the idle figure was wrong; the unannotated pins were data pins, whose default activity raised the workload. Of the R15 final revision's idle 1.620 mW, 1.212 mW is clock network and 0.402 mW registers. The largest groups of the idle run are the REG SRAMs (0.267 mW, not counted), their clock branches (0.178 mW), three sg13g2_buf_16 that split the root net of clk_core (0.106 mW), the leaf buffers of the clk_core branches (0.102 mW) and the SRAM branches' delay cells (0.079 mW). The split buffers come from the fanout split, which still takes sg13g2_buf_16, and are the next 0.1 mW.
+
 Routing against the estimate
 ----------------------------
 

@@ -19,7 +19,7 @@ Both revisions were rebuilt from synthesis in run R15 (flow of commit c5975f7, R
 | equivalence, crossings, gate-level bench | pass | pass | pass | R15 | met |
 | outline (locked goal on die area) | one for both, about 3:2 | die 1,836.48 x 1,232.28 um, core 1,816.32 x 1,209.60 um | the same, identical pins (make pin-diff, make check-lef-pins) | R15 | met |
 | workload power, sign-off | recorded | 14.63 mW | 14.72 mW | R15 | recorded |
-| idle power, standard cells, typical corner | 15% of the workload's | @IDLE_BASE@ | @IDLE_FINAL@ | R15 | @IDLE_STATE@ |
+| idle power, standard cells, typical corner | 15% of the workload's | 1.533 mW, 13.1% of 11.677 mW | 1.620 mW, 13.8% of 11.770 mW | R15, make check-idle-power | met |
 | flops behind clock gates | 85% | 98.6% | 98.8% | make check-gating, R15 | met |
 | search of 44 blind decodes | 30,000 cycles | 16,054 | 16,054 | bench | met |
 | cycles per blind decode, 32 units | 650 | 554 | 554 | bench | met |
@@ -36,7 +36,9 @@ The logic-cell figure is the plan's count of mapped cells without buffers and ti
 
 Closed: both revisions are signed off on the layouts of run R15 (SIGNOFF PASS, with the locked die-area goal and the committed LEF and Liberty views compared by sign-off's rebuilt check). The rebuild cut the free-running clock tree: an eighth root gate and gated register views in the RTL, and a clock tree step of the flow's own (flow/cts_free.tcl) that builds the free-running branches from small buffers and delay cells and moves each root gate's latency padding below the gate. The clock tree probe of the placed final revision fell from 3.484 mW (R12) to 0.574 mW. The estimates are fitted to the extraction (R13) and the flow times with sign-off's Liberty and RC scaling (R14), so the routed design landed within 0.15 ns of its global-route estimate and the ECO rounds fixed only hold and electrical leftovers. The hand-off views (`make views`) and doc/integration.rst are built from these databases.
 
-Open, each in signoff/pending with its figure: @IDLE_OPEN@ The project's clock check finds clk_reg's mean latency 0.194 ns (base) and 0.184 ns (final) behind clk_core's at the slow corner, over its own limit of 0.1 ns, although sign-off's clocks and slack checks pass; the delay cells of the clk_reg branches read slower once routed than their placement estimate. The views check (make check-views-read) fails on the base revision by 2 ps of hold between the integration constraints and the model session (0.196 against 0.194 ns), not yet explained. The scan check finds 24 (base) and 25 (final) flops on no chain: placement's repair sized them to sg13g2_sdfrbpq_2 and the stitch step took only the drive-1 scan flop, so full scan is not met in the R15 layouts; flow/stitch.tcl now stitches every drive, which takes effect at the next rebuild from placement (the floorplan check had flagged the same flops as not sg13g2_sdfrbpq_1 and now counts scan flops of any drive). Release 1.0 from an empty build folder has not been run: `make signoff` has not been timed from an empty folder, and R15 ran stage by stage in a build folder whose stamps were all renewed by the changes.
+Idle power now meets its limit on both revisions: 1.533 mW (base) and 1.620 mW (final) against workloads of 11.677 and 11.770 mW, from the bench's idle and workload runs on the routed netlists at the typical corner with every pin annotated from the runs (R11 had 38.5% by the same measure).
+
+Open, each in signoff/pending with its figure: The project's clock check finds clk_reg's mean latency 0.194 ns (base) and 0.184 ns (final) behind clk_core's at the slow corner, over its own limit of 0.1 ns, although sign-off's clocks and slack checks pass; the delay cells of the clk_reg branches read slower once routed than their placement estimate. The views check (make check-views-read) fails on the base revision by 2 ps of hold between the integration constraints and the model session (0.196 against 0.194 ns), not yet explained. The scan check finds 24 (base) and 25 (final) flops on no chain: placement's repair sized them to sg13g2_sdfrbpq_2 and the stitch step took only the drive-1 scan flop, so full scan is not met in the R15 layouts; flow/stitch.tcl now stitches every drive, which takes effect at the next rebuild from placement (the floorplan check had flagged the same flops as not sg13g2_sdfrbpq_1 and now counts scan flops of any drive). Release 1.0 from an empty build folder has not been run: `make signoff` has not been timed from an empty folder, and R15 ran stage by stage in a build folder whose stamps were all renewed by the changes.
 
 ## Using the repository
 
