@@ -34,7 +34,7 @@ The logic-cell figure is the plan's count of mapped cells without buffers and ti
 
 ## Status
 
-Closed: both revisions are signed off on the layouts of run R15 (SIGNOFF PASS, with the locked die-area goal and the committed LEF and Liberty views compared by sign-off's rebuilt check). The rebuild cut the free-running clock tree: an eighth root gate and gated register views in the RTL, and a clock tree step of the flow's own (flow/cts_free.tcl) that builds the free-running branches from small buffers and delay cells and moves each root gate's latency padding below the gate. The clock tree probe of the placed final revision fell from 3.484 mW (R12) to 0.574 mW. The estimates are fitted to the extraction (R13) and the flow times with sign-off's Liberty and RC scaling (R14), so the routed design landed within 0.15 ns of its global-route estimate and the ECO rounds fixed only hold and electrical leftovers. The hand-off views (`make views`) and doc/integration.rst are built from these databases.
+Closed: both revisions are signed off on the layouts of run R15 (SIGNOFF PASS, with the locked die-area goal and the committed LEF and Liberty views compared by sign-off's rebuilt check). The rebuild cut the free-running clock tree: an eighth root gate and gated register views in the RTL, and a clock tree step of the flow's own (flow/cts_free.tcl) that builds the free-running branches from small buffers and delay cells and moves each root gate's latency padding below the gate. The clock tree probe of the placed final revision fell from 3.484 mW (R12) to 0.574 mW. The estimates are fitted to the extraction (R13) and the flow times with sign-off's Liberty and RC scaling (R14), so the routed design landed within 0.15 ns of its global-route estimate; the first ECO round still changed about 1,150 cells, most of them tie cells for shared-out tie nets and hold buffers, and the later rounds 0 to 21. The hand-off views (`make views`) and doc/integration.rst are built from these databases.
 
 Idle power now meets its limit on both revisions: 1.533 mW (base) and 1.620 mW (final) against workloads of 11.677 and 11.770 mW, from the bench's idle and workload runs on the routed netlists at the typical corner with every pin annotated from the runs (R11 had 38.5% by the same measure).
 
@@ -61,9 +61,9 @@ It runs `signoff run` with lock, design, bench, coverage and mutants on the base
 | `make views-commit` | copies the built LEF and Liberty views to abstract/, which sign-off compares with new builds |
 | `make check-lef-pins`, `make REV=base check-port-budgets check-views-read` | the checks of the views, each with a `-bad` target that shows it failing |
 | `make signoff` | both revisions to GDS and their views, `signoff run` on each, the project's own checks and the pin comparisons; takes hours from an empty build folder |
-| `make REV=final cts-probe` | builds the clock trees of the placed design with other tree builder settings and reports the power of their ungated part |
+| `make REV=final cts-probe` | builds the clock trees of the placed design with other tree builder settings, and `cts-probe-free` with the flow's own free-running branches, and reports the power of their ungated part |
 | `make REV=base check-xprop check-gating check-clocks check-scan` | the project's own checks, each with a `-bad` target that shows it failing |
-| `make REV=final check-idle-power` | idle against workload standard-cell power on the routed netlist, with the largest instance groups of the idle run (about 25 minutes); `check-idle-power-bad` lets the workload stand for idle |
+| `make REV=base check-idle-power` | idle against workload standard-cell power on the routed netlist of either revision, every pin annotated from the bench's runs, with the largest instance groups of the idle run (about 40 minutes); `check-idle-power-bad` lets the workload stand for idle, `check-idle-power-bad-trace` leaves clock pins without activity |
 | `tb/run_local.sh base` | the twelve bench runs in Verilator, for work between sign-off runs |
 | `python3 model/make_cases.py` | regenerates tests/cases from the reference model |
 
