@@ -32,7 +32,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan scan pdn place cts route eco finish timing groute-probe check-floorplan check-floorplan-bad pin-diff early ci-flow clean
+.PHONY: synth floorplan scan pdn place cts route eco finish timing groute-probe balance-probe check-floorplan check-floorplan-bad pin-diff early ci-flow clean
 
 synth:
 	$(call stage,synth,flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES),$(YOSYS) -c flow/synth.tcl)
@@ -55,7 +55,7 @@ STAGE_REPORTS = for mode in func shift; do for corner in slow fast; do \
 	done; done
 
 cts: place
-	$(call stage,cts,flow/setup.tcl flow/rc.tcl flow/cts.tcl flow/cts_free.tcl flow/clock_split.tcl constraints/func.sdc $(BUILD)/4_place.odb,$(RUN_OPENROAD) flow/cts.tcl)
+	$(call stage,cts,flow/setup.tcl flow/rc.tcl flow/cts.tcl flow/cts_free.tcl flow/clock_split.tcl flow/clock_balance.tcl constraints/func.sdc $(BUILD)/4_place.odb,$(RUN_OPENROAD) flow/cts.tcl)
 	$(call stage,cts-report,flow/setup.tcl flow/rc.tcl flow/report_stage.tcl constraints/func.sdc constraints/shift.sdc $(BUILD)/5_cts.odb,\
 	    export STAGE=cts; $(STAGE_REPORTS); cat $(BUILD)/reports/cts_*_summary.rpt)
 
@@ -70,13 +70,13 @@ route: cts
 # fourth does the same in the shift mode, and the fifth mends only the last slew and capacitance
 # misses.
 eco: route
-	$(call stage,eco,flow/setup.tcl flow/rc.tcl flow/eco_prepare.tcl flow/extract.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/clock_split.tcl constraints/func.sdc $(BUILD)/6_route.odb,\
-	    $(RUN_OPENROAD) flow/eco_prepare.tcl && ECO_IN=6_eco_start ECO_OUT=6_eco1 $(RUN_OPENROAD) flow/eco.tcl)
-	$(call stage,eco2,flow/setup.tcl flow/rc.tcl flow/extract.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/clock_split.tcl constraints/func.sdc $(BUILD)/6_eco1.odb,\
+	$(call stage,eco,flow/setup.tcl flow/rc.tcl flow/eco_prepare.tcl flow/extract.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/clock_split.tcl flow/clock_balance.tcl constraints/func.sdc $(BUILD)/6_route.odb,\
+	    $(RUN_OPENROAD) flow/eco_prepare.tcl && ECO_IN=6_eco_start ECO_OUT=6_eco1 ECO_BALANCE=1 $(RUN_OPENROAD) flow/eco.tcl)
+	$(call stage,eco2,flow/setup.tcl flow/rc.tcl flow/extract.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/clock_split.tcl flow/clock_balance.tcl constraints/func.sdc $(BUILD)/6_eco1.odb,\
 	    ECO_IN=6_eco1 ECO_OUT=6_eco2 $(RUN_OPENROAD) flow/eco.tcl)
-	$(call stage,eco3,flow/setup.tcl flow/rc.tcl flow/extract.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/clock_split.tcl constraints/func.sdc $(BUILD)/6_eco2.odb,\
+	$(call stage,eco3,flow/setup.tcl flow/rc.tcl flow/extract.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/clock_split.tcl flow/clock_balance.tcl constraints/func.sdc $(BUILD)/6_eco2.odb,\
 	    ECO_IN=6_eco2 ECO_OUT=6_eco3 ECO_NAME=eco3 ECO_DRIVERS_FIRST=1 ECO_SETUP_MARGIN=0.3 $(RUN_OPENROAD) flow/eco.tcl)
-	$(call stage,eco4,flow/setup.tcl flow/rc.tcl flow/extract.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/clock_split.tcl constraints/shift.sdc $(BUILD)/6_eco3.odb,\
+	$(call stage,eco4,flow/setup.tcl flow/rc.tcl flow/extract.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/clock_split.tcl flow/clock_balance.tcl constraints/shift.sdc $(BUILD)/6_eco3.odb,\
 	    ECO_IN=6_eco3 ECO_OUT=6_eco4 ECO_NAME=eco4 ECO_MODE=shift ECO_DRIVERS_FIRST=1 ECO_SETUP_MARGIN=0.3 $(RUN_OPENROAD) flow/eco.tcl)
 	$(call stage,eco5,flow/setup.tcl flow/rc.tcl flow/extract.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_pins.tcl constraints/func.sdc $(BUILD)/6_eco4.odb,\
 	    ECO_IN=6_eco4 ECO_OUT=6_eco $(RUN_OPENROAD) flow/eco_pins.tcl)
@@ -120,6 +120,11 @@ $(addprefix cts-probe-,$(CTS_PROBES)): cts-probe-%: place
 	CTS_PROBE_NAME=$* CTS_PROBE_ARGS='$(CTS_PROBE_$*)' CTS_PROBE_PREPARE='$(CTS_PREPARE_$*)' CTS_PROBE_FREE='$(CTS_FREE_$*)' $(RUN_OPENROAD) flow/cts_probe.tcl > $(BUILD)/logs/cts-probe-$*.log 2>&1 \
 	    || { tail -n 20 $(BUILD)/logs/cts-probe-$*.log; exit 1; }
 	@cat $(BUILD)/reports/cts_probe_$*.rpt
+
+# Run the first ECO round's clk_reg balance step on the signed-off database, writing nothing
+balance-probe:
+	@mkdir -p $(BUILD)/logs
+	$(RUN_OPENROAD) flow/balance_probe.tcl 2>&1 | tee $(BUILD)/logs/balance-probe.log | grep -E '^(probe|balance):'
 
 # The check always runs, as it judges the placed database afresh
 check-floorplan: place
@@ -354,10 +359,10 @@ views-revision: $(if $(wildcard $(BUILD)/final.odb),,finish)
 	    -rd view_file=$(VIEWS)/vistula_pdcch.gds -rd sram_gds_files='$(SRAM_GDS)')
 	$(call view_step,lef,REV=$(REV) $(RUN_OPENROAD) flow/views_lef.tcl)
 	$(call view_step,netlist,$(RUN_OPENROAD) flow/views_netlist.tcl)
-	$(call view_step,liberty_slow,REV=$(REV) CORNER=slow $(RUN_OPENROAD) flow/views_timing.tcl)
-	$(call view_step,liberty_fast,REV=$(REV) CORNER=fast $(RUN_OPENROAD) flow/views_timing.tcl)
 	$(call view_step,sdc_func,REV=$(REV) MODE=func $(RUN_OPENROAD) flow/views_sdc.tcl)
 	$(call view_step,sdc_shift,REV=$(REV) MODE=shift $(RUN_OPENROAD) flow/views_sdc.tcl)
+	$(call view_step,liberty_slow,REV=$(REV) CORNER=slow $(RUN_OPENROAD) flow/views_timing.tcl)
+	$(call view_step,liberty_fast,REV=$(REV) CORNER=fast $(RUN_OPENROAD) flow/views_timing.tcl)
 	@cd $(VIEWS) && ls -l --block-size=K *.gds *.lef *.lib *.v *.spef *.sdc | awk '{print "views: $(REV)", $$5, $$9}'
 	@awk '{total += $$2} END {print "views: $(REV) built in " total " s"}' $(VIEWS)/build_times.txt
 

@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 read_db $build/4_place.odb
 source $flow_dir/rc.tcl
+source $flow_dir/clock_balance.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 read_sdc constraints/func.sdc
@@ -102,49 +103,9 @@ proc flop_clock_pin {cell} {
     }
     return ""
 }
-proc flop_mean {clock} {
-    set values {}
-    foreach pin [get_pins [all_registers -clock $clock -clock_pins]] {
-        if {[string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            lappend values [get_property $pin arrival_max_rise]
-        }
-    }
-    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
-# Take a buffer out and join its loads to its input net
-proc unbuffer {inst} {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    odb::dbInst_destroy $inst
-    foreach iterm [$output getITerms] {
-        $iterm disconnect
-        $iterm connect $input
-    }
-    odb::dbNet_destroy $output
-}
-
-# Put a buffer between a net and all its loads
-proc insert_cell {net master x y name} {
-    global block
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType [$net getSigType]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        $iterm disconnect
-        $iterm connect $output
-    }
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $output
-    return $inst
-}
 
 # Add delay cells on a net until a measure reaches its goal
 # Each trial cell that overshoots by more than the tolerance is taken out again.
-set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_2}
 proc add_delay {net x y goal measure prefix} {
     global db delay_cells
     set tolerance 0.06

@@ -9,6 +9,7 @@ set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "6_eco"}]
 set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 source $flow_dir/eco_common.tcl
 source $flow_dir/clock_split.tcl
+source $flow_dir/clock_balance.tcl
 set summary [open $reports/${eco_out}_summary.rpt w]
 
 # Time the routed design as sign-off does, in one mode
@@ -25,6 +26,13 @@ report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -d
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Balance clk_reg to clk_core on the extraction, in the first round
+if {[info exists ::env(ECO_BALANCE)] && $::env(ECO_BALANCE)} {
+    lassign [balance_clk_reg] balance_before balance_after balance_changes
+    puts $summary [format "clk_reg mean from clk_core mean at the slow corner: %+.3f ns, %+.3f ns after %d delay cells changed" \
+        $balance_before $balance_after $balance_changes]
 }
 
 remove_fillers

@@ -40,9 +40,16 @@ append helper "\}\n"
 if {[regsub {source /opt/signoff/sdc.tcl\n} $text $helper text] != 1} {
     stage_fail "constraints/$mode.sdc does not source the sign-off helper once"
 }
+# Leave out the input driver
+# The chip's own cells drive the block's inputs. write_timing_model would count the driver's delay
+# into every arc of the timing models, the clock ports' too, so the models are written from these
+# constraints, which therefore have none.
+if {[regsub {\nset_driving_cell [^\n]*\n} $text "\n# No input driver: the chip's cells drive the inputs (flow/views_sdc.tcl).\n" text] != 1} {
+    stage_fail "constraints/$mode.sdc does not set the input driver once"
+}
 set sdc $views/${design}_$mode.sdc
 set channel [open $sdc w]
-puts $channel "# $design $::env(REV), $mode mode: constraints/$mode.sdc with its reference registers, written by flow/views_sdc.tcl (make views)"
+puts $channel "# $design $::env(REV), $mode mode: constraints/$mode.sdc with its reference registers and without its input driver, written by flow/views_sdc.tcl (make views)"
 puts -nonewline $channel $text
 close $channel
 puts "views: wrote $sdc"

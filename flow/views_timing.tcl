@@ -3,9 +3,13 @@ source [file join [file dirname [info script]] views_open.tcl]
 set corner $::env(CORNER)
 
 # Time the functional mode on the sign-off extraction of the corner
+# The session reads the integration constraints, whose reference registers are chosen at both
+# corners and which set no input driver (flow/views_sdc.tcl), so that the model and the
+# constraints that the chip receives agree. Only this corner is loaded: with several, the fast
+# model would get the slow corner's clock arrivals.
 read_spef $build/6_eco_$corner.spef
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $views/${design}_func.sdc
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
