@@ -111,7 +111,7 @@ The LEF is an OpenROAD abstract (``write_abstract_lef -bloat_occupied_layers``).
 Timing models
 ~~~~~~~~~~~~~
 
-Each model is written by OpenSTA's ``write_timing_model`` from the routed database, the sign-off extraction of its corner and the functional constraints. It gives the setup and hold of each input against its clock, the clock-to-output delay of each output as a table over load, the capacitance of every pin, the minimum and maximum clock tree path of each clock pin, and the area of the outline (2,263,057.574 um2). VDD and VSS are supply pins. Note the following:
+Each model is written by OpenSTA's ``write_timing_model`` from the routed database, the sign-off extraction of its corner and the functional integration SDC below, in a session that loads that corner alone. With several corners loaded, the fast model would get the slow corner's clock arrivals. The integration SDC sets no input driver, because the writer would count the driver's delay into every arc, the clock pins' too. It gives the setup and hold of each input against its clock, the clock-to-output delay of each output as a table over load, the capacitance of every pin, the minimum and maximum clock tree path of each clock pin, and the area of the outline (2,263,057.574 um2). VDD and VSS are supply pins. Note the following:
 
 - The arcs carry neither the block's 5% derates nor its clock uncertainty, because the model writer leaves derates out. Apply your own derates and uncertainty to the block's arcs.
 - Each arc holds one delay. Use the fast model for hold at the block's outputs.
@@ -121,7 +121,9 @@ Each model is written by OpenSTA's ``write_timing_model`` from the routed databa
 Constraints
 ~~~~~~~~~~~
 
-Each SDC is the block's own constraint file for its mode, with the sign-off helper replaced by the register that each clock's budgets are measured from. It keeps the clocks and their relation, the mode settings, drivers and loads, derates, port budgets and every exception with its reason as a comment. Read it with the netlist and a SPEF, because it names register pins inside the block. Read with the netlist and the slow extraction, the functional SDC gives setup +0.211 and hold +0.196 ns in the base revision and +0.398 and +0.052 ns in the final one, where the sessions that wrote the slow models found +0.211 and +0.194 ns and +0.398 and +0.052 ns (``make check-views-read``, run R15). The 2 ps of the base revision's hold is over the check's limit of 1 ps and has not been explained.
+Each SDC is the block's own constraint file for its mode, with two changes. The sign-off helper is replaced by the register that each clock's budgets are measured from, chosen nearest the clock's mean insertion delay at both corners, and the input driver (``set_driving_cell`` sg13g2_buf_4 on every input) is left out, because your cells drive the block's inputs. It keeps the clocks and their relation, the mode settings, loads, derates, port budgets and every exception with its reason as a comment. Read it with the netlist and a SPEF, because it names register pins inside the block.
+
+Sign-off times each corner alone with the helper and the driver, so its slacks differ from those of the integration SDC in two ways. The helper picks each corner's own reference register, a few ps from the one that serves both corners, and the missing driver takes its delay (about 0.1 ns at the slow corner) out of every input path, the clock pins' too. Hold at an input with a budget of 0 is then what the block's own wire and buffer give, so the worst hold of the integration SDC is smaller than sign-off's. ``make check-views-read`` reads the functional SDC with the netlist and the slow extraction and compares its slacks with those of the session that wrote the slow model, which reads the same SDC.
 
 Pins
 ----

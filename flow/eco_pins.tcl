@@ -39,15 +39,19 @@ foreach line $violators {
         stage_fail "violating pin $pin_name not found"
     }
     set net [[sta::sta_to_db_pin $pin] getNet]
-    dict set nets [$net getName] [list $net [get_nets -of_objects $pin]]
+    set pins [expr {[dict exists $nets [$net getName]] ? [lindex [dict get $nets [$net getName]] 2] : {}}]
+    dict set nets [$net getName] [list $net [get_nets -of_objects $pin] [concat $pins $pin]]
 }
 puts "eco: [dict size $nets] nets over a slew or capacitance limit"
 
 # Buffer each driver that is a flop or has no stronger version, then strengthen the rest
+# A buffer weaker than sg13g2_buf_8 becomes one. Where the driver is already sg13g2_buf_16, the
+# strongest, a new sg13g2_buf_8 at the pins over the limit drives them alone (run R16 met an SRAM
+# data pin 1 ps over its slew limit behind a buf_16 across a long wire).
 set fixes 0
 set swaps {}
 dict for {name pair} $nets {
-    lassign $pair net sta_net
+    lassign $pair net sta_net violating
     set driver ""
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver $iterm }
@@ -57,8 +61,17 @@ dict for {name pair} $nets {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_buf_\d+$} $master] && $master ne "sg13g2_buf_8"} {
+    if {[regexp {^sg13g2_buf_\d+$} $master] && $master ni {sg13g2_buf_8 sg13g2_buf_16}} {
         lappend swaps $inst
+        continue
+    }
+    if {$master eq "sg13g2_buf_16"} {
+        set box [[sta::sta_to_db_pin [lindex $violating 0]] getBBox]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $violating \
+            -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+            -buffer_name eco_pins_buffer_$fixes -net_name eco_pins_net_$fixes
+        puts "eco: $name: buffer at [llength $violating] pins behind [$inst getName] ($master)"
+        incr fixes
         continue
     }
     set box [$inst getBBox]
@@ -74,6 +87,15 @@ foreach inst $swaps {
     incr fixes
 }
 puts $summary "drivers strengthened or buffered: $fixes"
+
+# Estimate the new and changed nets and read the extraction again for the others, as the resizer
+# stops on a mix of estimated, extracted and new unannotated nets (EST-0104, run R16)
+if {$fixes > 0} {
+    estimate_parasitics -placement
+    foreach corner $corners {
+        read_spef -corner $corner $build/${eco_in}_$corner.spef
+    }
+}
 
 # Repair hold with the test inputs freed, so that the scan inputs' paths take part
 unset_case_analysis [get_ports {scan_en test_mode}]
