@@ -60,7 +60,9 @@ puts "idle_power: building the bench on $netlist"
 # IDLE_POWER_TRACE=plain leaves the option out, to show the check failing on unannotated clock pins.
 set trace_names --trace-underscore
 if {[info exists ::env(IDLE_POWER_TRACE)] && $::env(IDLE_POWER_TRACE) eq "plain"} { set trace_names "" }
-run_tool build 1800 "verilator --binary --timing --trace-saif $trace_names -O0 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+# The build takes 25 minutes alone and ran out of 30 beside two sign-off runs (run R17), so it
+# has an hour.
+run_tool build 3600 "verilator --binary --timing --trace-saif $trace_names -O0 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --top-module power_tb -Mdir $work/obj -j 4 +define+FUNCTIONAL [join $defines] {+define+SAIF_FILE=\"activity.saif\"} [join $sources]" 0
 if {![file executable $binary]} { fail "verilator built no bench" }
 

@@ -1,7 +1,7 @@
 Vistula-PDCCH integration notes
 ===============================
 
-Vistula-PDCCH is one hard block, cell ``vistula_pdcch``, with a die of 1,836.48 x 1,232.28 um and seven SRAMs inside. You place it once per chip. It comes in two revisions, base and final, with the same outline and pins, so the final revision replaces the base one in place. The views and every figure taken from them are from run R15, which rebuilt both revisions with an eighth root clock gate, a new clock tree structure and calibrated estimates. Both revisions were signed off on the R15 databases (SIGNOFF PASS). The figures will change when the blocks are rebuilt, and the views are then written again from the new databases.
+Vistula-PDCCH is one hard block, cell ``vistula_pdcch``, with a die of 1,836.48 x 1,232.28 um and seven SRAMs inside. You place it once per chip. It comes in two revisions, base and final, with the same outline and pins, so the final revision replaces the base one in place. The views and every figure taken from them are from run R17, release 1.0, which built both revisions from an empty build folder with ``make signoff`` (runs/r17_release.rst). Both revisions are signed off on the R17 databases (``signoff run --release``: SIGNOFF PASS). The figures change when the blocks are rebuilt, and the views are then written again from the new databases.
 
 Views
 -----
@@ -42,7 +42,7 @@ Views
 
 The corners are those of sign-off. The slow corner is 1.08 V and 125 C (SRAMs at 1.08 V and 125 C), the fast corner 1.32 V and -40 C (SRAMs at 1.32 V and -55 C).
 
-.. list-table:: Build of the views on the R15 databases (make views, seconds)
+.. list-table:: Build of the views on the R17 databases (make views within make signoff, seconds)
    :header-rows: 1
 
    * - Group
@@ -50,38 +50,38 @@ The corners are those of sign-off. The slow corner is 1.08 V and 125 C (SRAMs at
      - Final
    * - layout, with the SRAM comparison
      - 11
-     - 11
+     - 10
    * - abstract
-     - 3
+     - 4
      - 4
    * - netlists and parasitics
      - 2
-     - 1
-   * - timing model, slow
-     - 19
-     - 21
-   * - timing model, fast
-     - 19
-     - 22
+     - 2
    * - constraints, functional
-     - 27
+     - 25
      - 29
    * - constraints, shift
-     - 21
-     - 24
+     - 22
+     - 28
+   * - timing model, slow
+     - 11
+     - 14
+   * - timing model, fast
+     - 12
+     - 15
    * - total
+     - 87
      - 102
-     - 112
 
-.. list-table:: Sizes of the views, R15
+.. list-table:: Sizes of the views, R17
    :header-rows: 1
 
    * - View
      - Base
      - Final
    * - GDS
-     - 49.3 MiB
-     - 53.6 MiB
+     - 49.2 MiB
+     - 53.7 MiB
    * - LEF
      - 61 KiB
      - 61 KiB
@@ -97,6 +97,8 @@ The corners are those of sign-off. The slow corner is 1.08 V and 125 C (SRAMs at
    * - each SDC
      - 5 to 6 KiB
      - 5 to 6 KiB
+
+The release record (runs/r17_release.rst) gives the SHA-256 checksum of every view.
 
 Layout
 ~~~~~~
@@ -123,7 +125,9 @@ Constraints
 
 Each SDC is the block's own constraint file for its mode, with two changes. The sign-off helper is replaced by the register that each clock's budgets are measured from, chosen nearest the clock's mean insertion delay at both corners, and the input driver (``set_driving_cell`` sg13g2_buf_4 on every input) is left out, because your cells drive the block's inputs. It keeps the clocks and their relation, the mode settings, loads, derates, port budgets and every exception with its reason as a comment. Read it with the netlist and a SPEF, because it names register pins inside the block.
 
-Sign-off times each corner alone with the helper and the driver, so its slacks differ from those of the integration SDC in two ways. The helper picks each corner's own reference register, a few ps from the one that serves both corners, and the missing driver takes its delay (about 0.1 ns at the slow corner) out of every input path, the clock pins' too. Hold at an input with a budget of 0 is then what the block's own wire and buffer give, so the worst hold of the integration SDC is smaller than sign-off's. ``make check-views-read`` reads the functional SDC with the netlist and the slow extraction and compares its slacks with those of the session that wrote the slow model, which reads the same SDC.
+Sign-off times each corner alone with the helper and the driver, so its slacks differ from those of the integration SDC in two ways. The helper picks each corner's own reference register, a few ps from the one that serves both corners, and the missing driver takes its delay (about 0.1 ns at the slow corner) out of every input path, the clock pins' too. Hold at an input with a budget of 0 is then what the block's own wire and buffer give, so the worst hold of the integration SDC is smaller than sign-off's. ``make check-views-read`` reads the functional SDC with the netlist and the slow extraction and compares its slacks with those of the session that wrote the slow model, which reads the same SDC. In run R17 both give setup +0.426 and hold -0.078 ns in the base revision and +0.339 and +0.115 ns in the final one. Sign-off, with the driver, gives the base revision +0.150 ns of hold at the slow corner.
+
+The base revision's -0.078 ns is one path, from ``demap_last`` to ``u_reg_ingress.beat_last``. The input arrives at the reference register's clock (budget 0) from an ideal driver. Either drive ``demap_last`` so that it changes at least 0.08 ns after the block's reference clock arrival at the slow corner (the sg13g2_buf_4 of the block's constraints takes 0.14 ns), or time hold at that pin with your own driver, using the Liberty model's hold arc. Every other input has 0.11 ns or more.
 
 Pins
 ----
@@ -214,7 +218,7 @@ Clocks
 
 Every port budget is measured from the clock's arrival at the block's registers, not at its pin. Balance each clock pin of the block so that its registers see an edge together with your registers of the same clock, which means that the pin is reached earlier than your registers by the block's insertion delay. The insertion delay below is the midpoint of the model's minimum and maximum clock tree path. The minimum of clk_core is set by the SRAM clock pins, which lead the flops on purpose (see below), so do not balance to it.
 
-.. list-table:: Insertion delay from the timing models, R15 (ns, midpoint and range)
+.. list-table:: Insertion delay from the timing models, R17 (ns, midpoint and range, as make check-port-budgets reads them)
    :header-rows: 1
 
    * - Clock
@@ -223,22 +227,24 @@ Every port budget is measured from the clock's arrival at the block's registers,
      - Final, slow
      - Final, fast
    * - clk_core
-     - 3.118 (2.528 to 3.708)
-     - 1.330 (1.075 to 1.585)
-     - 3.401 (2.819 to 3.982)
-     - 1.400 (1.193 to 1.607)
+     - 2.815 (2.099 to 3.531)
+     - 1.244 (0.942 to 1.545)
+     - 3.001 (2.397 to 3.606)
+     - 1.307 (1.076 to 1.537)
    * - clk_reg
-     - 3.501 (3.373 to 3.629)
-     - 1.459 (1.412 to 1.506)
-     - 3.749 (3.598 to 3.901)
-     - 1.559 (1.496 to 1.622)
+     - 3.331 (3.202 to 3.459)
+     - 1.396 (1.350 to 1.443)
+     - 3.514 (3.371 to 3.657)
+     - 1.466 (1.404 to 1.528)
    * - clk_tdec
-     - 1.176 (1.063 to 1.289)
-     - 0.496 (0.450 to 0.542)
-     - 1.165 (1.061 to 1.269)
-     - 0.482 (0.438 to 0.526)
+     - 1.121 (1.008 to 1.235)
+     - 0.473 (0.429 to 0.517)
+     - 1.124 (1.021 to 1.227)
+     - 0.467 (0.423 to 0.510)
 
-.. list-table:: Clock pin capacitance from the timing models, R15 (pF)
+The models count from a pin with no driver. Inside the block, clk_reg's registers are balanced to clk_core's with the constraints' sg13g2_buf_4 at both clock pins. That buffer takes about 0.5 ns at the slow corner to drive clk_core's 0.19 to 0.25 pF, and little to drive clk_reg's 0.02 pF. This is why clk_reg's insertion delay from the pin is about 0.5 ns (slow) and 0.15 ns (fast) longer than clk_core's.
+
+.. list-table:: Clock pin capacitance from the timing models, R17 (pF)
    :header-rows: 1
 
    * - Clock
@@ -247,19 +253,19 @@ Every port budget is measured from the clock's arrival at the block's registers,
      - Final, slow
      - Final, fast
    * - clk_core
-     - 0.1779
-     - 0.1478
-     - 0.2061
-     - 0.1700
+     - 0.1949
+     - 0.1612
+     - 0.2523
+     - 0.2063
    * - clk_reg
-     - 0.0180
-     - 0.0176
+     - 0.0166
      - 0.0164
-     - 0.0155
+     - 0.0188
+     - 0.0182
    * - clk_tdec
      - 0.0211
      - 0.0217
-     - 0.0208
+     - 0.0207
      - 0.0214
 
 Skew between clk_core and clk_reg
@@ -267,40 +273,40 @@ Skew between clk_core and clk_reg
 
 Paths between clk_core and clk_reg are timed with both edges aligned at the pins, so any skew between the two pins adds to them directly. A later clk_reg eats into the hold slack from clk_core to clk_reg and the setup slack from clk_reg to clk_core, and an earlier clk_reg eats into the other two. The worst slacks of those paths (build/REV/views/clock_crossings_CORNER.rpt) therefore bound the skew that you may leave between the two pins. The slacks already contain the block's 250 ps setup and 50 ps hold uncertainty.
 
-.. list-table:: Skew allowed at the pins, clk_reg against clk_core, R15 (ns)
+.. list-table:: Skew allowed at the pins, clk_reg against clk_core, R17 (ns)
    :header-rows: 1
 
    * - Revision and corner
      - clk_reg later by at most
      - clk_reg earlier by at most
    * - base, slow
-     - 0.395
-     - 0.713
+     - 0.259
+     - 0.858
    * - base, fast
-     - 0.109
-     - 0.239
-   * - final, slow
-     - 0.304
-     - 0.841
-   * - final, fast
      - 0.054
-     - 0.287
+     - 0.264
+   * - final, slow
+     - 0.252
+     - 0.936
+   * - final, fast
+     - 0.075
+     - 0.276
 
-The fast corner sets every limit, through the hold slacks in both directions. To serve both revisions, keep clk_reg between 0.239 ns earlier and 0.054 ns later than clk_core at the pins.
+The fast corner sets every limit, through the hold slacks in both directions. To serve both revisions, keep clk_reg between 0.264 ns earlier and 0.054 ns later than clk_core at the pins. Like the models, these slacks are measured from pins with no driver.
 
-Inside the block, the clk_reg registers' mean latency should lie within 0.1 ns of the clk_core mean at both corners, and in run R15 it does not. ``make check-clocks`` fails on both revisions, because clk_reg's mean latency is 0.194 ns (slow) and 0.101 ns (fast) behind clk_core's in the base revision and 0.184 and 0.104 ns behind in the final one. The allowance above is measured on the block as built, so it already contains this offset. The offset costs hold slack on the paths from clk_core to clk_reg, which set the later limit.
+Inside the block, the clk_reg registers' mean latency lies within 0.1 ns of the clk_core mean at both corners, with the constraints' drivers (``make check-clocks``, R17). The offset is +0.020 ns (slow) and -0.018 ns (fast) in the base revision, and -0.012 and +0.023 ns in the final one. The first ECO round sets the delay at clk_reg's port on the extraction of the routed design (flow/clock_balance.tcl). In run R15 that delay was set on placement estimates, and clk_reg ended 0.19 ns late.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
 
-The SRAM clock pins are driven about 0.7 ns ahead of the flops around them at the slow corner, because the SRAMs' data-in hold is 1.05 ns there. This is internal to the block and needs nothing from you, but it is why the model's minimum clock tree path of clk_core lies some 0.6 ns below its midpoint. ``make check-clocks`` found the SRAM clocks 0.610 to 0.847 ns ahead in the base revision and 0.701 to 0.838 ns in the final one (R15, slow corner).
+The SRAM clock pins are driven about 0.7 ns ahead of the flops around them at the slow corner, because the SRAMs' data-in hold is 1.05 ns there. This is internal to the block and needs nothing from you, but it is why the model's minimum clock tree path of clk_core lies some 0.6 ns below its midpoint. ``make check-clocks`` found the SRAM clocks 0.674 to 0.851 ns ahead in the base revision and 0.691 to 0.877 ns in the final one (R17, slow corner).
 
 Port budgets
 ------------
 
 The block leaves the budgets below to the logic outside it, against the clock at its registers. ``make check-port-budgets`` holds each port of the Liberty models to them: the model's setup at the pin plus the budget, the insertion delay and 250 ps uncertainty must fit the period, and so must the clock-to-output delay at 10 fF less the insertion delay, plus the budget and the uncertainty. Hold is judged with the minimum budget of 0 and 50 ps uncertainty. The slack columns give the worst port of each interface.
 
-.. list-table:: Port budgets and the models' worst slack, R15 (ns)
+.. list-table:: Port budgets and the models' worst slack, R17 (ns)
    :header-rows: 1
 
    * - Interface
@@ -313,92 +319,92 @@ The block leaves the budgets below to the logic outside it, against the clock at
    * - REG link inputs
      - clk_core
      - 3.3 in
-     - 1.260
-     - 1.214
-     - 0.171
-     - 0.159
+     - 1.582
+     - 1.701
+     - 0.090
+     - 0.174
    * - ``demap_ready``
      - clk_core
      - 3.3 out
-     - 3.433
-     - 3.275
+     - 3.378
+     - 3.561
      -
      -
    * - subframe strobe, ``sf_sfn``, ``sf_subframe``
      - clk_core
      - 4.5 in
-     - 1.873
-     - 1.840
-     - 0.255
-     - 0.300
+     - 2.168
+     - 2.143
+     - 0.238
+     - 0.133
    * - DCI link outputs
      - clk_core
      - 4.2 out
-     - 0.836
-     - 0.927
+     - 0.679
+     - 0.920
      -
      -
    * - ``dci_ready``
      - clk_core
      - 4.2 in
-     - 2.310
-     - 2.499
-     - 0.350
-     - 0.224
+     - 2.449
+     - 2.595
+     - 0.301
+     - 0.214
    * - MTCH stream outputs
      - clk_core
      - 3.8 out
-     - 2.831
-     - 3.003
+     - 2.870
+     - 2.887
      -
      -
    * - ``mtch_tready``
      - clk_core
      - 3.8 in
-     - 2.917
-     - 2.543
-     - 0.227
-     - 0.398
+     - 3.169
+     - 2.506
+     - 0.154
+     - 0.395
    * - MCH link inputs
      - clk_tdec
      - 4.0 in
-     - 2.344
-     - 2.264
-     - 0.131
-     - 0.126
+     - 2.070
+     - 2.085
+     - 0.115
+     - 0.117
    * - ``tdec_ready``
      - clk_tdec
      - 4.0 out
-     - 3.876
-     - 3.608
+     - 3.968
+     - 3.775
      -
      -
    * - register port inputs
      - clk_reg
      - 8.3 in
-     - 3.068
-     - 2.572
-     - 0.232
-     - 0.245
+     - 3.686
+     - 2.697
+     - 0.216
+     - 0.234
    * - register port outputs, ``csr_irq``
      - clk_reg
      - 8.3 out
-     - 6.333
-     - 6.357
+     - 6.340
+     - 6.358
      -
      -
    * - ``scan_in``, ``scan_out`` in the functional mode
      - chain clock
      - a quarter of its period, in and out
-     - 4.246
-     - 4.263
-     - 0.209
-     - 0.225
+     - 4.116
+     - 4.470
+     - 0.186
+     - 0.192
    * - ``rst_core_n``, ``rst_reg_n``, ``rst_tdec_n``
      - own clock
      - 0
-     - 6.713
-     - 6.463
+     - 6.975
+     - 6.826
      -
      -
 
@@ -430,7 +436,7 @@ Scan
 
 The block has full scan in eight chains, each in one clock domain, with no lockup latch. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 
-.. list-table:: Scan chains, R15 (flops)
+.. list-table:: Scan chains, R17 (flops)
    :header-rows: 1
 
    * - Chains
@@ -439,8 +445,8 @@ The block has full scan in eight chains, each in one clock domain, with no locku
      - Final
    * - 0 to 5
      - clk_core
-     - 861 or 862 each
-     - 958 or 959 each
+     - 865 or 866 each
+     - 962 or 963 each
    * - 6
      - clk_reg
      - 338
@@ -450,16 +456,16 @@ The block has full scan in eight chains, each in one clock domain, with no locku
      - 569
      - 569
 
-To shift, set ``scan_en`` and ``test_mode`` to 1 and drive all three clocks from their pins at 25 MHz (40 ns). ``scan_en`` selects the chains and opens every clock gate through its test pin. ``test_mode`` bypasses the reset synchronizers, so each reset port reaches its flops directly and must be held inactive through a shift. The shift mode's SDC gives every scan and functional port a quarter of the shift period (10 ns) on the tester's side, in and out. ``make check-scan`` shifts a pattern through every chain of the final database by simulation. It passed on both revisions in run R11. On the R15 databases it fails, because 24 (base) and 25 (final) scan flops that placement sized to drive 2 were left off the chains; the stitch step is fixed for the next layouts. In the functional mode both pins must be held at 0.
+To shift, set ``scan_en`` and ``test_mode`` to 1 and drive all three clocks from their pins at 25 MHz (40 ns). ``scan_en`` selects the chains and opens every clock gate through its test pin. ``test_mode`` bypasses the reset synchronizers, so each reset port reaches its flops directly and must be held inactive through a shift. The shift mode's SDC gives every scan and functional port a quarter of the shift period (10 ns) on the tester's side, in and out. ``make check-scan`` shifts a pattern through every chain of the final database by simulation. It passes on both revisions in run R17, with every scan flop on a chain (6,099 in the base revision, 6,982 in the final one). In run R15 it failed, because 24 (base) and 25 (final) scan flops that placement sized to drive 2 were left off the chains. The stitch step now takes scan flops of every drive. In the functional mode both pins must be held at 0.
 
 Power
 -----
 
 The block's grid has Metal1 rails, horizontal Metal5 straps (1.6 um, every 45.36 um) and the vertical TopMetal1 straps of the supply pins, in VDD and VSS pairs every 80 um. The SRAMs' supply pins are crossed by Metal5 stripes every 28 um, joined to TopMetal1. You join the TopMetal1 straps from your TopMetal2 grid. Feed every strap, with vias along its length, so that the block's drop is what its sign-off measured.
 
-The block keeps its static IR drop within 3% of the supply on each rail at the workload's power, and both revisions passed sign-off's static IR check on that limit in run R15, with 0.069% (base) and 0.070% (final) of the supply on the worst rail, ideal supplies at the TopMetal1 pins. Your grid's drop adds to this, so your own budget for the supply at the block's pins must leave room for the block's 3%.
+The block keeps its static IR drop within 3% of the supply on each rail at the workload's power, and both revisions passed sign-off's static IR check on that limit in run R17, with 0.099% (base) and 0.071% (final) of the supply on the worst rail, ideal supplies at the TopMetal1 pins. Your grid's drop adds to this, so your own budget for the supply at the block's pins must leave room for the block's 3%.
 
-.. list-table:: Power of each revision, R15
+.. list-table:: Power of each revision, R17
    :header-rows: 1
 
    * - Figure
@@ -469,31 +475,31 @@ The block keeps its static IR drop within 3% of the supply on each rail at the w
      - Run
    * - workload power
      - base
-     - 14.63 mW
+     - 14.62 mW
      - sign-off's power check: final netlist with its extracted parasitics, the bench's workload run at 120 MHz
-     - R15
+     - R17
    * - workload power
      - final
-     - 14.72 mW
+     - 14.70 mW
      - as for the base revision
-     - R15
+     - R17
    * - idle power, standard cells
      - base
-     - 1.533 mW, 13.1% of the workload's 11.677 mW
+     - not measured on R17 (the check ran out of build time in make signoff); 1.533 mW, 13.1% on the R15 layout
      - ``make check-idle-power``: idle and workload runs of the bench on the routed netlist, typical corner, extracted parasitics, standard cells only, every pin annotated from the runs
-     - R15
+     - R17
    * - idle power, standard cells
      - final
-     - 1.620 mW, 13.8% of the workload's 11.770 mW
+     - 1.608 mW, 13.7% of the workload's 11.757 mW (run R16, whose final layout R17 repeats)
      - as for the base revision
-     - R15
+     - R17
 
 The idle figures assume that every reset is released. A held ``rst_tdec_n`` or register-domain reset keeps some root gates open (doc/plan.rst, Clock gating).
 
 Final revision as a drop-in
 ---------------------------
 
-``make check-lef-pins`` compares the two revisions' abstracts and finds the same outline (SIZE 1836.48 BY 1232.28) and all 383 PIN sections identical, the supply pins included (R15). You can therefore swap the final revision into the base revision's place without moving a wire. Its timing is not the same, though. Read its own models and SDC, and balance its clocks to its own insertion delays. Those of clk_core and clk_reg are about 0.25 to 0.28 ns longer at the slow corner (clk_core 3.401 against 3.118 ns). Its skew allowance between clk_core and clk_reg is the tighter one (0.054 ns).
+``make check-lef-pins`` compares the two revisions' abstracts and finds the same outline (SIZE 1836.48 BY 1232.28) and all 383 PIN sections identical, the supply pins included (R17). You can therefore swap the final revision into the base revision's place without moving a wire. Its timing is not the same, though. Read its own models and SDC, and balance its clocks to its own insertion delays. Those of clk_core and clk_reg are about 0.19 ns longer at the slow corner (clk_core 3.001 against 2.815 ns). The base revision's skew allowance between clk_core and clk_reg is the tighter one (0.054 ns later at the fast corner), and the final revision's covers it.
 
 Checks of the views
 -------------------
@@ -506,13 +512,13 @@ Checks of the views
      - Result
    * - ``make check-lef-pins``
      - outline and PIN sections of the two abstracts, compared as the database pin comparison does
-     - pass, 383 pins identical (R15)
+     - pass, 383 pins identical (R17)
    * - ``make REV=base check-port-budgets`` (and final)
      - every port of both models against its budget, as above
-     - pass, 564 checks on 70 port classes at each corner of each revision (R15)
+     - pass, 564 checks on 70 port classes at each corner of each revision (R17)
    * - ``make REV=base check-views-read`` (and final)
      - the LEF read by OpenROAD, each Liberty model by OpenSTA and Yosys, each SDC by OpenSTA with the netlist and the slow extraction, and the functional slacks against those of the session that wrote the slow model
-     - final passes, base fails by 2 ps of hold (R15). No reader gives a warning or error (see Constraints).
+     - pass on both revisions (R17). No reader gives a warning or error. The base revision's functional SDC gives -0.078 ns of hold at ``demap_last`` (see Constraints).
    * - ``make check-lef-pins-bad``, ``check-port-budgets-bad``, ``check-views-read-bad``
      - each check on a broken copy: dci_valid moved to Metal4, a setup of 6 ns on demap_data[0], clk_core on Metal9
      - each fails on the broken item, as it must (R11)
@@ -522,9 +528,7 @@ A warning that a reader prints fails ``make check-views-read`` unless the check'
 Open items
 ----------
 
-- clk_reg's mean latency inside the block lies more than 0.1 ns behind clk_core's in both revisions at both corners, so ``make check-clocks`` fails (R15, see Skew between clk_core and clk_reg).
-- ``make check-views-read`` fails on the base revision of R15: with the platform's standard-cell Liberty, which the check now reads as the flow does, the integration SDC gives 0.196 ns of hold at the slow corner where the model session gives 0.194 ns, 2 ps over the check's limit. The final revision passes.
-- ``make check-scan`` fails on the R15 databases: 24 (base) and 25 (final) scan flops that placement sized to drive 2 are on no chain. The stitch step is fixed for the next layouts; until then the scan chain lengths above leave those flops out.
-- The timing models leave out the block's derates and uncertainty and have no power data, and there is no model of the shift mode.
+- With no input driver, the base revision's ``demap_last`` misses hold by 0.078 ns at the slow corner (see Constraints). Sign-off, with the constraints' sg13g2_buf_4, passes it with 0.150 ns. Your driver must cover the difference.
+- The timing models leave out the block's derates and uncertainty, and have no power data. There is no model of the shift mode.
 - The integration SDC names register pins inside the block, so it applies with the netlist, not with a timing model alone.
-- All views here come from the R15 databases. They will be rebuilt with the next layouts, and every figure above changes with them.
+- All views here come from the R17 databases. They will be built again with any new layout, and every figure above changes with them.

@@ -257,5 +257,45 @@ Each run that decided something has a record in this folder. Figures are from th
      - 0
      - 0 (deck and router)
      - 916,090
+   * - R16
+     - cce6fae
+     - base
+     - make signoff from an empty build folder; stopped in the fifth ECO round (EST-0104)
+     - +0.426 (ECO session)
+     - 0
+     - +0.045 (ECO session)
+     - 0
+     - 0 (router)
+     - 
+   * - R16
+     - cce6fae
+     - final
+     - make signoff from an empty build folder; sign-off failed only the rebuilt check (R15's views committed)
+     - +0.339
+     - 0
+     - +0.059
+     - 0
+     - 0 (deck and router)
+     - 916,223
+   * - R17
+     - 4deefc6
+     - base
+     - release 1.0: make signoff from an empty build folder, then signoff run --release; SIGNOFF PASS
+     - +0.426
+     - 0
+     - +0.053
+     - 0
+     - 0 (deck and router)
+     - 817,139
+   * - R17
+     - 4deefc6
+     - final
+     - release 1.0, as base; SIGNOFF PASS
+     - +0.339
+     - 0
+     - +0.059
+     - 0
+     - 0 (deck and router)
+     - 916,223
 
-Records: r01_acs_sizing.rst (R01, R02), r03_plan_outline.rst, r04_resized_outline.rst, r05_pcfich_register.rst, r06_final_placed.rst, r07_routed_base.rst, signoff_base.rst, r08_base_routed.rst, r09_final_routed.rst, r10_eco.rst, signoff_r10.rst, r11_eco_rc.rst, signoff_r11.rst, r12_idle_clock.rst, r13_rc_estimate.rst, r14_timing_correlation.rst, r15_idle_rebuild.rst.
+Records: r01_acs_sizing.rst (R01, R02), r03_plan_outline.rst, r04_resized_outline.rst, r05_pcfich_register.rst, r06_final_placed.rst, r07_routed_base.rst, signoff_base.rst, r08_base_routed.rst, r09_final_routed.rst, r10_eco.rst, signoff_r10.rst, r11_eco_rc.rst, signoff_r11.rst, r12_idle_clock.rst, r13_rc_estimate.rst, r14_timing_correlation.rst, r15_idle_rebuild.rst, r17_release.rst (R16, R17).

@@ -1,44 +1,48 @@
 # Vistula-PDCCH
 
-Vistula-PDCCH is the LTE eMBMS and 5G broadcast control-region decoder and MCH extractor of a broadcast receiver modem, built as one flat hard block in IHP SG13G2 at 120 MHz with seven SRAMs. It takes soft REGs from the demapper, resolves the CFI from PCFICH, searches the common and UE-specific search spaces with one tail-biting Viterbi decoder (32 add-compare-select units), posts every DCI whose CRC matches a programmed RNTI, decodes PBCH, and parses MCH transport blocks into MTCH and MCCH SDUs on AXI4-Stream. It comes in two revisions with identical pins in one outline: the base revision, and the final revision, which adds SC-PTM reception (G-RNTI table, SC-RNTI and SC-MCCH occasions).
+Vistula-PDCCH is the LTE eMBMS and 5G broadcast control-region decoder and MCH extractor of a broadcast receiver modem, built as one flat hard block in IHP SG13G2 at 120 MHz with seven SRAMs. It takes soft REGs from the demapper and resolves the CFI from PCFICH. It searches the common and UE-specific search spaces with one tail-biting Viterbi decoder (32 add-compare-select units), and posts every DCI whose CRC matches a programmed RNTI. It also decodes PBCH, and parses MCH transport blocks into MTCH and MCCH SDUs on AXI4-Stream. It comes in two revisions with identical pins in one outline. The base revision is the first; the final revision adds SC-PTM reception (G-RNTI table, SC-RNTI and SC-MCCH occasions).
 
-![Routed base revision, run R15](runs/r15_routed_base.png)
+![Routed base revision, run R17 (release 1.0)](runs/r17_routed_base.png)
 
 ## Targets and results
 
-Both revisions were rebuilt from synthesis in run R15 (flow of commit c5975f7, RTL of 5fe5cb6; the stitch step changed after it, so the next build reruns from placement) and signed off on their routed, repaired databases with `signoff run` 1.6d, recorded in runs/signoff.csv and runs/r15_idle_rebuild.rst. Other rows name their run; runs/index.rst lists every run.
+Release 1.0 is run R17: `make signoff` on a clean clone of commit 4deefc6 with an empty build folder, then `signoff run --release` (`signoff` 1.6d) on both revisions, after `make views-commit` had put that run's LEF and Liberty views into abstract/. The commit that lands them, with runs/signoff.csv as that run recorded it, is release 1.0. Every figure below comes from R17 unless its row names another run. runs/r17_release.rst is the record, with times, verdicts and view checksums, and runs/index.rst lists every run.
 
 | Target | Limit | Base | Final | Run | State |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks | R15 | met |
-| setup, all modes and corners, extracted | 0 ns, 250 ps uncertainty, 5% derates | +0.211 ns | +0.398 ns | R15 | met |
-| hold | 0 ns, 50 ps uncertainty | +0.056 ns | +0.049 ns | R15 | met |
-| slew, capacitance, fanout | Liberty's, fanout 8 | no miss | no miss | R15 | met |
-| DRC, LVS, routing, antennas | clean | pass | pass | R15 | met |
-| static IR drop, worst rail | 3% | 0.069% (0.83 mV) | 0.070% (0.83 mV) | R15 | met |
-| equivalence, crossings, gate-level bench | pass | pass | pass | R15 | met |
-| outline (locked goal on die area) | one for both, about 3:2 | die 1,836.48 x 1,232.28 um, core 1,816.32 x 1,209.60 um | the same, identical pins (make pin-diff, make check-lef-pins) | R15 | met |
-| workload power, sign-off | recorded | 14.63 mW | 14.72 mW | R15 | recorded |
-| idle power, standard cells, typical corner | 15% of the workload's | 1.533 mW, 13.1% of 11.677 mW | 1.620 mW, 13.8% of 11.770 mW | R15, make check-idle-power | met |
-| flops behind clock gates | 85% | 98.6% | 98.8% | make check-gating, R15 | met |
-| search of 44 blind decodes | 30,000 cycles | 16,054 | 16,054 | bench | met |
-| cycles per blind decode, 32 units | 650 | 554 | 554 | bench | met |
-| utilization by the plan's definition | near 50% / 54% | 48.3% | 54.2% | R15 | met |
-| logic cells (plan's count) | about 29,000 / 31,500 | 35,069 | 38,524 | R15 | over the estimate, see doc/plan.rst |
-| testbench, coverage | all pass, 90% | pass, 99.5% lines, 98.2% branches | the same | R15 | met |
-| mutants, all / control | 26 of 30, 14 of 20 | 30 of 30 (96.7% by the main bench alone), 18 of 20 | the same | R15 | met |
-| full scan, shift through every chain (make check-scan) | every flop on a chain | 24 flops on no chain | 25 flops on no chain | R15 | open |
-| SRAM clock lead, clk_reg balance (make check-clocks) | 0.7 +/- 0.25 ns, 0.1 ns | lead met; clk_reg 0.194 ns late (slow) | lead met; clk_reg 0.184 ns late (slow) | R15 | open |
+| sign-off verdict, release bars | SIGNOFF PASS | PASS, 31 checks | PASS, 31 checks | R17 | met |
+| setup, all modes and corners, extracted | 0 ns, 250 ps uncertainty, 5% derates | +0.426 ns | +0.339 ns | R17 | met |
+| hold | 0 ns, 50 ps uncertainty | +0.053 ns | +0.059 ns | R17 | met |
+| slew, capacitance, fanout | Liberty's, fanout 8 | no miss | no miss | R17 | met |
+| DRC, LVS, routing, antennas | clean | pass | pass | R17 | met |
+| static IR drop, worst rail | 3% | 0.099% (1.18 mV) | 0.071% (0.86 mV) | R17 | met |
+| equivalence, crossings, gate-level bench | pass | pass | pass | R17 | met |
+| outline (locked goal on die area) | one for both, about 3:2 | die 1,836.48 x 1,232.28 um, core 1,816.32 x 1,209.60 um | the same, identical pins (make pin-diff, make check-lef-pins) | R17 | met |
+| workload power, sign-off | recorded | 14.62 mW | 14.70 mW | R17 | recorded |
+| idle power, standard cells, typical corner | 15% of the workload's | not measured on R17 (see below) | 1.608 mW, 13.7% of 11.757 mW | final: R16, whose final layout R17 repeats figure for figure | open for base |
+| flops behind clock gates | 85% | 98.6% | 98.8% | make check-gating, R17 | met |
+| search of 44 blind decodes | 30,000 cycles | 16,054 | 16,054 | bench, R17 | met |
+| cycles per blind decode, 32 units | 650 | 554 | 554 | bench, R17 | met |
+| utilization by the plan's definition | near 50% / 54% | 48.3% | 54.2% | R17 | met |
+| logic cells (plan's count) | about 29,000 / 31,500 | 35,069 | 38,524 | R15 (synthesis unchanged since) | over the estimate, see doc/plan.rst |
+| testbench, coverage | all pass, 90% | pass, 99.5% lines, 98.2% branches | the same | R17 | met |
+| mutants, all / control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | the same | R17 | met |
+| full scan, shift through every chain (make check-scan) | every flop on a chain | 6,099 of 6,099 | 6,982 of 6,982 | R17 | met |
+| SRAM clock lead, clk_reg balance (make check-clocks) | 0.7 +/- 0.25 ns, 0.1 ns | lead 0.674 to 0.851 ns; clk_reg +0.020 (slow), -0.018 ns (fast) | lead 0.691 to 0.877 ns; clk_reg -0.012, +0.023 ns | R17 | met |
+| hand-off views and their checks | built, committed, each check passing | pass | pass | R17 | met |
 
-The logic-cell figure is the plan's count of mapped cells without buffers and ties; sign-off's `synth_cells` counts every cell of the flattened netlist (36,663 and 40,392) against the locked ceiling of 58,000 and 63,000.
+The logic-cell figure is the plan's count of mapped cells without buffers and ties. Sign-off's `synth_cells` counts every cell of the flattened netlist (36,663 and 40,392) against the locked ceiling of 58,000 and 63,000.
 
 ## Status
 
-Closed: both revisions are signed off on the layouts of run R15 (SIGNOFF PASS, with the locked die-area goal and the committed LEF and Liberty views compared by sign-off's rebuilt check). The rebuild cut the free-running clock tree: an eighth root gate and gated register views in the RTL, and a clock tree step of the flow's own (flow/cts_free.tcl) that builds the free-running branches from small buffers and delay cells and moves each root gate's latency padding below the gate. The clock tree probe of the placed final revision fell from 3.484 mW (R12) to 0.574 mW. The estimates are fitted to the extraction (R13) and the flow times with sign-off's Liberty and RC scaling (R14), so the routed design landed within 0.15 ns of its global-route estimate; the first ECO round still changed about 1,150 cells, most of them tie cells for shared-out tie nets and hold buffers, and the later rounds 0 to 21. The hand-off views (`make views`) and doc/integration.rst are built from these databases.
+Closed: both revisions are signed off on the layouts of run R17, release 1.0 (SIGNOFF PASS with the release bars, the locked die-area goal, and the committed LEF and Liberty views compared by sign-off's rebuilt check). The project's own checks of clock balance, scan and views, which R15 failed, pass. The first ECO round now balances clk_reg to clk_core on the routed extraction (flow/clock_balance.tcl). The stitch step takes scan flops of every drive. The timing models and the integration constraints carry no input driver, so the models count from the pins and the views check compares like with like. Idle power met 15% on the final revision's layout in R16 (13.7%), and on both revisions in R15; the base revision's R17 figure is open (below). doc/integration.rst gives the chip team pins, clocks, insertion delays, skew allowance, resets, scan, power hookup and the figures of both revisions.
 
-Idle power now meets its limit on both revisions: 1.533 mW (base) and 1.620 mW (final) against workloads of 11.677 and 11.770 mW, from the bench's idle and workload runs on the routed netlists at the typical corner with every pin annotated from the runs (R11 had 38.5% by the same measure).
-
-Open, each in signoff/pending with its figure: The project's clock check finds clk_reg's mean latency 0.194 ns (base) and 0.184 ns (final) behind clk_core's at the slow corner, over its own limit of 0.1 ns, although sign-off's clocks and slack checks pass; the delay cells of the clk_reg branches read slower once routed than their placement estimate. The views check (make check-views-read) fails on the base revision by 2 ps of hold between the integration constraints and the model session (0.196 against 0.194 ns), not yet explained. The scan check finds 24 (base) and 25 (final) flops on no chain: placement's repair sized them to sg13g2_sdfrbpq_2 and the stitch step took only the drive-1 scan flop, so full scan is not met in the R15 layouts; flow/stitch.tcl now stitches every drive, which takes effect at the next rebuild from placement (the floorplan check had flagged the same flops as not sg13g2_sdfrbpq_1 and now counts scan flops of any drive). Release 1.0 from an empty build folder has not been run: `make signoff` has not been timed from an empty folder, and R15 ran stage by stage in a build folder whose stamps were all renewed by the changes.
+Open and weak points, plainly:
+- Idle power of the base revision on R17 is not measured. In `make signoff`, its bench build ran out of its 30 minutes beside the two sign-off runs, and the check failed. The check's second run on the same databases had not ended when this was written. The final revision's figure comes from run R16, whose final layout R17 repeats figure for figure; R17's own final check had not ended either. The build now has an hour (checks/idle_power.tcl). R15 gave 13.1% for the base revision on its earlier layout.
+- Run R16, the first try at the release, stopped in the base revision's last ECO round (EST-0104). That round swapped a sg13g2_buf_16 down to buf_8 at an SRAM pin 1 ps over its slew limit. The round is fixed in 4deefc6, which R17 ran.
+- With no input driver, the base revision's integration SDC gives `demap_last` -0.078 ns of hold at the slow corner. Sign-off, with the constraints' sg13g2_buf_4 driver, gives +0.150 ns (doc/integration.rst, Constraints).
+- `make signoff` reported the rebuilt check failed on both revisions, because the committed views were R15's. It passed under `signoff run --release` once `make views-commit` had copied R17's views.
+- The timing models have no power data and no shift-mode model. The ECO stage counts four nets over a fanout of eight in each revision, which sign-off's electrical check does not count; they were not looked at.
 
 ## Using the repository
 
@@ -62,6 +66,7 @@ It runs `signoff run` with lock, design, bench, coverage and mutants on the base
 | `make check-lef-pins`, `make REV=base check-port-budgets check-views-read` | the checks of the views, each with a `-bad` target that shows it failing |
 | `make signoff` | both revisions to GDS and their views, `signoff run` on each, the project's own checks and the pin comparisons; takes hours from an empty build folder |
 | `make REV=final cts-probe` | builds the clock trees of the placed design with other tree builder settings, and `cts-probe-free` with the flow's own free-running branches, and reports the power of their ungated part |
+| `make REV=base balance-probe` | runs the first ECO round's clk_reg balance step on the signed-off database and prints the offset before and after, writing nothing |
 | `make REV=base check-xprop check-gating check-clocks check-scan` | the project's own checks, each with a `-bad` target that shows it failing |
 | `make REV=base check-idle-power` | idle against workload standard-cell power on the routed netlist of either revision, every pin annotated from the bench's runs, with the largest instance groups of the idle run (about 40 minutes); `check-idle-power-bad` lets the workload stand for idle, `check-idle-power-bad-trace` leaves clock pins without activity |
 | `tb/run_local.sh base` | the twelve bench runs in Verilator, for work between sign-off runs |
