@@ -485,12 +485,12 @@ The block keeps its static IR drop within 3% of the supply on each rail at the w
      - R17
    * - idle power, standard cells
      - base
-     - not measured on R17 (the check ran out of build time in make signoff); 1.533 mW, 13.1% on the R15 layout
+     - 1.527 mW, 13.1% of the workload's 11.667 mW
      - ``make check-idle-power``: idle and workload runs of the bench on the routed netlist, typical corner, extracted parasitics, standard cells only, every pin annotated from the runs
      - R17
    * - idle power, standard cells
      - final
-     - 1.608 mW, 13.7% of the workload's 11.757 mW (run R16, whose final layout R17 repeats)
+     - 1.608 mW, 13.7% of the workload's 11.757 mW
      - as for the base revision
      - R17
 

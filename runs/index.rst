@@ -280,7 +280,7 @@ Each run that decided something has a record in this folder. Figures are from th
    * - R17
      - 4deefc6
      - base
-     - release 1.0: make signoff from an empty build folder, then signoff run --release; SIGNOFF PASS
+     - release 1.0: make signoff from an empty build folder, then signoff run --release; SIGNOFF PASS; idle power 13.1% (make check-idle-power on its databases after landing)
      - +0.426
      - 0
      - +0.053
@@ -290,7 +290,7 @@ Each run that decided something has a record in this folder. Figures are from th
    * - R17
      - 4deefc6
      - final
-     - release 1.0, as base; SIGNOFF PASS
+     - release 1.0, as base; SIGNOFF PASS; idle power 13.7%
      - +0.339
      - 0
      - +0.059

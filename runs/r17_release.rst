@@ -125,10 +125,10 @@ Project checks and views
      - pass, setup +0.426 and hold -0.078 ns from both the integration SDC and the model session
      - pass, +0.339 and +0.115 ns
    * - make check-idle-power
-     - failed in make signoff: the bench build ran out of its 1,800 s beside the two sign-off runs; the second run on the same databases had not ended at landing
-     - still simulating at landing (R16, same layout: pass, 1.608 mW against 11.757 mW, 13.7%)
+     - failed in make signoff: the bench build ran out of its 1,800 s beside the two sign-off runs; run again after landing (below): pass, 1.527 mW against 11.667 mW, 13.1%
+     - run again after landing (below): pass, 1.608 mW against 11.757 mW, 13.7%
    * - make pin-diff, make check-lef-pins
-     - not yet run at landing (they follow the idle checks in make signoff); R16 could not run check-lef-pins, as its base revision had no views
+     - run after landing (below): pass, identical pin placements; outline and 383 PIN sections identical in both LEFs
      - 
 
 The readers of the views check print no warning. The base revision's -0.078 ns of hold under the integration SDC is the path from ``demap_last`` to ``u_reg_ingress.beat_last``: without the constraints' sg13g2_buf_4 at the input, the input arrives 0.14 ns earlier. Sign-off gives it +0.150 ns. doc/integration.rst says what the chip's driver must give.
@@ -143,7 +143,24 @@ Time
 - base: place 15:13, clock tree 15:34, route 16:07, first ECO round 16:23, fifth 16:52, finish 16:54, sign-off 17:15
 - final: place 15:14, clock tree 15:33, route 16:13, first ECO round 16:31, fifth 17:01, finish 17:02, sign-off 17:43
 
-The final revision's sign-off run overlapped ``signoff run --release`` of the base revision, which started at 17:32. ``make signoff`` had not ended when this record was written: the idle-power checks were still simulating.
+The final revision's sign-off run overlapped ``signoff run --release`` of the base revision, which started at 17:32. ``make signoff`` had not ended when release 1.0 landed: the idle-power checks were still simulating, and the stop that followed ended it, so it never reached ``make pin-diff`` and ``make check-lef-pins``.
+
+Checks run after release 1.0 landed
+-----------------------------------
+
+On 2026-12-23 from 19:03 UTC, in the same clone and build folder, with the clone moved to commit ac76ab9 (release 1.0; its only change to a check is the hour that checks/idle_power.tcl now gives the bench build). Every stage of both revisions printed ``inputs unchanged``, so the databases are R17's. Only the two idle checks ran on the machine, side by side.
+
+- ``make REV=base check-idle-power``: pass, 3,423 s. Idle run 1.527 mW (sequential 0.401, combinational 0.005, clock 1.120), workload run 11.667 mW (3.818, 1.694, 6.154), 13.1% against the limit of 15%. 150,404 of 150,404 pins annotated in each run, no clock pin without activity. SRAMs, left out: 0.268 and 3.085 mW.
+- ``make REV=final check-idle-power``: pass, 4,049 s. Idle run 1.608 mW (0.402, 0.006, 1.200), workload run 11.757 mW (3.827, 1.629, 6.301), 13.7%. 165,849 of 165,849 pins annotated, no clock pin without activity. The figures equal R16's.
+- ``make pin-diff``: the pin placements of the two revisions are identical.
+- ``make check-lef-pins``: 383 pins in each LEF, SIZE 1836.48 BY 1232.28; outline and all 383 PIN sections identical.
+
+The largest groups of the base revision's idle run are the SRAMs (0.267 mW, left out of the share), the SRAM clock branches (0.171 mW), the clk_core split buffers (0.112 mW), and the free-running leaves and region delay cells of clk_core (0.096 and 0.073 mW).
+
+Fanout count of the ECO stage
+-----------------------------
+
+The ECO stage counts four nets over a fanout of eight in each revision; sign-off's electrical check finds no pin over (its worst output drives 8 loads). Read from the final databases of R17, the four nets of each revision are two pairs: an sg13g2_inv_1 whose input is a tie-low cell (29 loads), and a NOR2 fed by that inverter (36 loads), once in the gold-sequence generator of u_pbch_combiner and once in that of u_pcfich_correlator. Both instances tie the generator's ``skip`` input to 0. The nets are constant, and sign-off's timer leaves constant pins out of its fanout check. flow/synth.tcl maps each unit before it flattens the design, so a constant at a unit's port is not folded into the logic behind it. The logic costs area, not timing; removing it changes the netlist, and release 1.0 keeps it.
 
 View checksums
 --------------

@@ -19,7 +19,7 @@ Release 1.0 is run R17: `make signoff` on a clean clone of commit 4deefc6 with a
 | equivalence, crossings, gate-level bench | pass | pass | pass | R17 | met |
 | outline (locked goal on die area) | one for both, about 3:2 | die 1,836.48 x 1,232.28 um, core 1,816.32 x 1,209.60 um | the same, identical pins (make pin-diff, make check-lef-pins) | R17 | met |
 | workload power, sign-off | recorded | 14.62 mW | 14.70 mW | R17 | recorded |
-| idle power, standard cells, typical corner | 15% of the workload's | not measured on R17 (see below) | 1.608 mW, 13.7% of 11.757 mW | final: R16, whose final layout R17 repeats figure for figure | open for base |
+| idle power, standard cells, typical corner | 15% of the workload's | 1.527 mW, 13.1% of 11.667 mW | 1.608 mW, 13.7% of 11.757 mW | make check-idle-power on the R17 databases, commit ac76ab9 | met |
 | flops behind clock gates | 85% | 98.6% | 98.8% | make check-gating, R17 | met |
 | search of 44 blind decodes | 30,000 cycles | 16,054 | 16,054 | bench, R17 | met |
 | cycles per blind decode, 32 units | 650 | 554 | 554 | bench, R17 | met |
@@ -35,14 +35,14 @@ The logic-cell figure is the plan's count of mapped cells without buffers and ti
 
 ## Status
 
-Closed: both revisions are signed off on the layouts of run R17, release 1.0 (SIGNOFF PASS with the release bars, the locked die-area goal, and the committed LEF and Liberty views compared by sign-off's rebuilt check). The project's own checks of clock balance, scan and views, which R15 failed, pass. The first ECO round now balances clk_reg to clk_core on the routed extraction (flow/clock_balance.tcl). The stitch step takes scan flops of every drive. The timing models and the integration constraints carry no input driver, so the models count from the pins and the views check compares like with like. Idle power met 15% on the final revision's layout in R16 (13.7%), and on both revisions in R15; the base revision's R17 figure is open (below). doc/integration.rst gives the chip team pins, clocks, insertion delays, skew allowance, resets, scan, power hookup and the figures of both revisions.
+Closed: both revisions are signed off on the layouts of run R17, release 1.0 (SIGNOFF PASS with the release bars, the locked die-area goal, and the committed LEF and Liberty views compared by sign-off's rebuilt check). The project's own checks of clock balance, scan and views, which R15 failed, pass. The first ECO round now balances clk_reg to clk_core on the routed extraction (flow/clock_balance.tcl). The stitch step takes scan flops of every drive. The timing models and the integration constraints carry no input driver, so the models count from the pins and the views check compares like with like. Idle power meets 15% on both revisions' R17 layouts: 13.1% (base) and 13.7% (final), every pin annotated from the bench's runs (`make check-idle-power`, run on the R17 databases after release 1.0 had landed, with the check of commit ac76ab9). doc/integration.rst gives the chip team pins, clocks, insertion delays, skew allowance, resets, scan, power hookup and the figures of both revisions.
 
 Open and weak points, plainly:
-- Idle power of the base revision on R17 is not measured. In `make signoff`, its bench build ran out of its 30 minutes beside the two sign-off runs, and the check failed. The check's second run on the same databases had not ended when this was written. The final revision's figure comes from run R16, whose final layout R17 repeats figure for figure; R17's own final check had not ended either. The build now has an hour (checks/idle_power.tcl). R15 gave 13.1% for the base revision on its earlier layout.
+- In `make signoff` of R17, the base revision's idle-power check failed: its bench build ran out of its 30 minutes beside the two sign-off runs. The build now has an hour (checks/idle_power.tcl, commit ac76ab9). Run again on the same databases with only the two idle checks on the machine, it passed on both revisions (57 and 67 minutes).
 - Run R16, the first try at the release, stopped in the base revision's last ECO round (EST-0104). That round swapped a sg13g2_buf_16 down to buf_8 at an SRAM pin 1 ps over its slew limit. The round is fixed in 4deefc6, which R17 ran.
 - With no input driver, the base revision's integration SDC gives `demap_last` -0.078 ns of hold at the slow corner. Sign-off, with the constraints' sg13g2_buf_4 driver, gives +0.150 ns (doc/integration.rst, Constraints).
 - `make signoff` reported the rebuilt check failed on both revisions, because the committed views were R15's. It passed under `signoff run --release` once `make views-commit` had copied R17's views.
-- The timing models have no power data and no shift-mode model. The ECO stage counts four nets over a fanout of eight in each revision, which sign-off's electrical check does not count; they were not looked at.
+- The timing models have no power data and no shift-mode model. The ECO stage counts four nets over a fanout of eight in each revision (29 and 36 loads), which sign-off's electrical check does not count (its worst pin drives 8). They are constant nets: in each gold-sequence generator of u_pbch_combiner and u_pcfich_correlator, an inverter on a tie-low cell and a NOR2 fed by it, that is, the `skip` input tied to 0 at the instance. Synthesis maps each unit before it flattens the design (flow/synth.tcl), so constants at unit ports are not folded into the logic behind them; sign-off's timer leaves constant pins out of the fanout check. The logic costs area and no timing; removing it changes the netlist, and R17 keeps it.
 
 ## Using the repository
 
@@ -68,7 +68,7 @@ It runs `signoff run` with lock, design, bench, coverage and mutants on the base
 | `make REV=final cts-probe` | builds the clock trees of the placed design with other tree builder settings, and `cts-probe-free` with the flow's own free-running branches, and reports the power of their ungated part |
 | `make REV=base balance-probe` | runs the first ECO round's clk_reg balance step on the signed-off database and prints the offset before and after, writing nothing |
 | `make REV=base check-xprop check-gating check-clocks check-scan` | the project's own checks, each with a `-bad` target that shows it failing |
-| `make REV=base check-idle-power` | idle against workload standard-cell power on the routed netlist of either revision, every pin annotated from the bench's runs, with the largest instance groups of the idle run (about 40 minutes); `check-idle-power-bad` lets the workload stand for idle, `check-idle-power-bad-trace` leaves clock pins without activity |
+| `make REV=base check-idle-power` | idle against workload standard-cell power on the routed netlist of either revision, every pin annotated from the bench's runs, with the largest instance groups of the idle run (57 and 67 minutes on R17 with the machine otherwise idle); `check-idle-power-bad` lets the workload stand for idle, `check-idle-power-bad-trace` leaves clock pins without activity |
 | `tb/run_local.sh base` | the twelve bench runs in Verilator, for work between sign-off runs |
 | `python3 model/make_cases.py` | regenerates tests/cases from the reference model |
 
