@@ -38,7 +38,7 @@ The logic-cell figure is the plan's count of mapped cells without buffers and ti
 Closed: both revisions are signed off on the layouts of run R17, release 1.0 (SIGNOFF PASS with the release bars, the locked die-area goal, and the committed LEF and Liberty views compared by sign-off's rebuilt check). The project's own checks of clock balance, scan and views, which R15 failed, pass. The first ECO round now balances clk_reg to clk_core on the routed extraction (flow/clock_balance.tcl). The stitch step takes scan flops of every drive. The timing models and the integration constraints carry no input driver, so the models count from the pins and the views check compares like with like. Idle power meets 15% on both revisions' R17 layouts: 13.1% (base) and 13.7% (final), every pin annotated from the bench's runs (`make check-idle-power`, run on the R17 databases after release 1.0 had landed, with the check of commit ac76ab9). doc/integration.rst gives the chip team pins, clocks, insertion delays, skew allowance, resets, scan, power hookup and the figures of both revisions.
 
 Open and weak points, plainly:
-- In `make signoff` of R17, the base revision's idle-power check failed: its bench build ran out of its 30 minutes beside the two sign-off runs. The build now has an hour (checks/idle_power.tcl, commit ac76ab9). Run again on the same databases with only the two idle checks on the machine, it passed on both revisions (57 and 67 minutes).
+- In `make signoff` of R17, the base revision's idle-power check failed: its bench build ran out of its 30 minutes beside the two sign-off runs. The build now has an hour (checks/idle_power.tcl, commit ac76ab9). Run again on the same databases with only the two idle checks on the machine, it passed on both revisions (57 and 67 minutes). `make signoff` has not run end to end since that change.
 - Run R16, the first try at the release, stopped in the base revision's last ECO round (EST-0104). That round swapped a sg13g2_buf_16 down to buf_8 at an SRAM pin 1 ps over its slew limit. The round is fixed in 4deefc6, which R17 ran.
 - With no input driver, the base revision's integration SDC gives `demap_last` -0.078 ns of hold at the slow corner. Sign-off, with the constraints' sg13g2_buf_4 driver, gives +0.150 ns (doc/integration.rst, Constraints).
 - `make signoff` reported the rebuilt check failed on both revisions, because the committed views were R15's. It passed under `signoff run --release` once `make views-commit` had copied R17's views.
