@@ -134,6 +134,51 @@ if {[info exists ::env(ECO_DRIVERS_FIRST)] && $::env(ECO_DRIVERS_FIRST)} {
 }
 puts $summary "drivers strengthened or buffered for slew: $slew_fixes"
 
+# Buffer weak gates that drive long wires on the paths that miss setup
+# In run R18 the base revision missed setup by 0.535 ns at four registers of u_reg_buffer, behind
+# a NOR4 and a NAND4, the strongest of their functions, that each drove one load over a long wire
+# (1.05 and 0.99 ns, output slews 1.26 and 1.16 ns at the slow corner). Setup repair then strung
+# 27 unit buffers along the path and read -0.936 ns once extracted. A buffer beside such a driver
+# takes the wire instead. Only outputs of logic gates on violating paths whose slew exceeds the
+# limit below are taken; buffers and registers are left to repair.
+proc buffer_slow_stages {slew_limit} {
+    global block eco_name
+    set added 0
+    set done {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            if {$slew <= $slew_limit} continue
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_sdf* $master] || [string match sg13g2_dly* $master]} continue
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+            set net [get_nets -of_objects $pin]
+            set net_name [get_full_name $net]
+            if {$net_name in $done} continue
+            lappend done $net_name
+            set box [$inst getBBox]
+            set dbu [$block getDbUnitsPerMicron]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -location [list $x $y] \
+                -buffer_name ${eco_name}_drive_buffer_$added -net_name ${eco_name}_drive_$added
+            puts [format "eco: buffered %s (%s, slew %.3f ns)" $net_name $master $slew]
+            incr added
+        }
+    }
+    return $added
+}
+set drive_buffers [buffer_slow_stages 0.6]
+estimate_parasitics -placement
+foreach corner $corners {
+    read_spef -corner $corner $build/${eco_in}_$corner.spef
+}
+puts $summary "weak drivers of long wires on failing setup paths buffered: $drive_buffers"
+
 # The setup margin covers the estimates of the nets that repair touches, which read lower than
 # their extraction (0.2 to 0.3 ns on the base revision)
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.1}]

@@ -65,6 +65,8 @@ foreach inst [$block getInsts] {
         dict incr kinds "clock balance"
     } elseif {[string match *_slew_buffer_* $name]} {
         dict incr kinds "slew buffer"
+    } elseif {[string match *_drive_buffer_* $name]} {
+        dict incr kinds "setup buffer"
     } elseif {[string match sg13g2_dlygate* $master] || [string match hold* $name]} {
         dict incr kinds "hold buffer"
     } elseif {[string match eco_* $name]} {
