@@ -376,6 +376,8 @@ The modes are ``func`` and ``shift``. In shift all three clocks run at 40 ns fro
 
 The repair steps of the flow (clock tree, global route and every ECO round) time the functional mode with two margins that sign-off does not apply. Each input's minimum delay is lowered by 0.2 ns, because chip integration reads the block without the constraints' input driver, and an input then arrives up to 0.14 ns earlier. The clock uncertainty between clk_core and clk_reg is raised by 0.2 ns for setup and hold in both directions, so that the chip's clock tree may leave the two pins up to 0.15 ns apart either way. constraints/func.sdc applies both only when the session sets ``repair_margins``.
 
+Every ECO round first looks at the paths that miss setup on the extraction, and puts an sg13g2_buf_4 beside each logic gate on them whose output slew exceeds 0.6 ns at the slow corner, before the resizer's setup repair runs. Such a gate drives a long wire, often as the strongest cell of its function (NOR4, NAND4). In run R18 two of them cost the base revision's path from the PCFICH correlator to ``u_reg_buffer.cfi*`` about 2 ns, and setup repair answered with a chain of 27 unit buffers that extraction read 0.4 ns worse than the routed database. Registers, buffers and delay cells are left to the resizer.
+
 Clock gating
 ------------
 
