@@ -1,7 +1,7 @@
 Vistula-PDCCH integration notes
 ===============================
 
-Vistula-PDCCH is one hard block, cell ``vistula_pdcch``, with a die of 1,836.48 x 1,232.28 um and seven SRAMs inside. You place it once per chip. It comes in two revisions, base and final, with the same outline and pins, so the final revision replaces the base one in place. The views and every figure taken from them are from run R17, release 1.0, which built both revisions from an empty build folder with ``make signoff`` (runs/r17_release.rst). Both revisions are signed off on the R17 databases (``signoff run --release``: SIGNOFF PASS). The figures change when the blocks are rebuilt, and the views are then written again from the new databases.
+Vistula-PDCCH is one hard block, cell ``vistula_pdcch``, with a die of 1,836.48 x 1,232.28 um and seven SRAMs inside. You place it once per chip. It comes in two revisions, base and final, with the same outline and pins, so the final revision replaces the base one in place. The views and every figure taken from them are from run R20, release 1.1, which built both revisions with ``make signoff`` on a clean clone of commit 846a037. Its build folder held the stage databases of the release's earlier runs (R18 and R19). Placement was made again and came out byte for byte the same, and the clock tree and routing were kept, while the ECO rounds, the finish stage, the views and every check ran anew. Sign-off's verdict on each revision is given in the release record (runs/r20_release.rst). Where a figure of release 1.0 is kept for comparison, it is named as run R17. The figures change when the blocks are rebuilt, and the views are then written again from the new databases.
 
 Views
 -----
@@ -46,76 +46,82 @@ Views
 
 The corners are those of sign-off. The slow corner is 1.08 V and 125 C (SRAMs at 1.08 V and 125 C), the fast corner 1.32 V and -40 C (SRAMs at 1.32 V and -55 C).
 
-.. list-table:: Build of the views on the R17 databases (make views within make signoff, seconds)
+.. list-table:: Build of the views on the R20 databases (make views within make signoff, seconds)
    :header-rows: 1
 
    * - Group
      - Base
      - Final
    * - layout, with the SRAM comparison
-     - 11
-     - 10
+     - 18
+     - 15
    * - abstract
-     - 4
-     - 4
+     - 8
+     - 5
    * - netlists and parasitics
      - 2
-     - 2
+     - 3
    * - constraints, functional
-     - 25
-     - 29
+     - 42
+     - 36
    * - constraints, shift
-     - 22
-     - 28
-   * - timing model, slow
-     - 11
-     - 14
-   * - timing model, fast
-     - 12
-     - 15
+     - 37
+     - 32
+   * - timing model and chip-top SDC, functional, slow
+     - 18
+     - 18
+   * - timing model and chip-top SDC, functional, fast
+     - 17
+     - 17
+   * - timing model and chip-top SDC, shift, slow
+     - 18
+     - 17
+   * - timing model and chip-top SDC, shift, fast
+     - 19
+     - 17
    * - total
-     - 87
-     - 102
+     - 179
+     - 160
 
-Release 1.0 built the functional models only. The views of this version, with the antenna areas, the shift models and the chip-top SDCs, were timed on the base revision's database of the second ECO round of a rebuild of release 1.0, at 4 threads beside that rebuild (layout not built): abstract 5 s, netlists and parasitics 2 s, constraints 38 s (functional) and 34 s (shift), and each timing model with its chip-top SDC 17 and 18 s (functional, slow and fast) and 15 and 16 s (shift), 145 s without the layout.
+Release 1.0 built neither the shift models nor the chip-top SDCs, and took 87 s (base) and 102 s (final) for its views in run R17.
 
-.. list-table:: Sizes of the views, R17
+.. list-table:: Sizes of the views, R20 (ls -l in make views)
    :header-rows: 1
 
    * - View
      - Base
      - Final
    * - GDS
-     - 49.2 MiB
+     - 49.3 MiB
      - 53.7 MiB
-   * - LEF
-     - 61 KiB
-     - 61 KiB
-   * - each Liberty model
-     - 285 KiB
-     - 285 KiB
-   * - netlist without / with supply pins
-     - 5.7 / 7.0 MiB
-     - 6.3 / 7.7 MiB
-   * - each SPEF
-     - 43 MiB
-     - 48 MiB
-   * - each SDC
-     - 5 to 6 KiB
-     - 5 to 6 KiB
-   * - each chip-top SDC (not in R17)
-     - 6 to 8 KiB
-     - not built yet
-   * - LEF with the antenna statements (not in R17)
+   * - LEF, with the antenna statements
      - 122 KiB
-     - not built yet
+     - 122 KiB
+   * - each Liberty model, functional
+     - 285 KiB
+     - 285 KiB
+   * - each Liberty model, shift
+     - 286 KiB
+     - 286 KiB
+   * - netlist without / with supply pins
+     - 7.0 / 9.1 MiB
+     - 7.3 / 9.4 MiB
+   * - each SPEF
+     - 43.2 MiB
+     - 48.1 MiB
+   * - each SDC
+     - 6 to 7 KiB
+     - 6 to 7 KiB
+   * - each chip-top SDC
+     - 6 to 9 KiB
+     - 6 to 9 KiB
 
-The release record (runs/r17_release.rst) gives the SHA-256 checksum of every view.
+The release record (runs/r20_release.rst) gives the SHA-256 checksum of every view.
 
 Layout
 ~~~~~~
 
-The GDS holds the full layout of every SRAM, so you need no separate SRAM GDS. The flow streams the routed block with the kit's layouts of the standard cells and of the three SRAM macros merged in. ``make views`` then compares each SRAM in the GDS with the kit's own GDS, layer by layer, and stops if any layer differs. On both revisions all three macros equal the kit's layouts on all 34 layers. Note that the three kit files share the names of some sub-cells, and the stream merges same-named cells. Those sub-cells therefore hold the shapes of all three files, which coincide, so the geometry is unchanged.
+The GDS holds the full layout of every SRAM, so you need no separate SRAM GDS. The flow streams the routed block with the kit's layouts of the standard cells and of the three SRAM macros merged in. ``make views`` then compares each SRAM in the GDS with the kit's own GDS, layer by layer, and stops if any layer differs. On both revisions all three macros equal the kit's layouts on all 34 layers (R20). Note that the three kit files share the names of some sub-cells, and the stream merges same-named cells. Those sub-cells therefore hold the shapes of all three files, which coincide, so the geometry is unchanged.
 
 Abstract
 ~~~~~~~~
@@ -124,59 +130,95 @@ The LEF is an OpenROAD abstract (``write_abstract_lef -bloat_occupied_layers``).
 
 Every signal pin also states what lies behind it for antenna checks, as the LEF standard has it for a block pin. ``ANTENNAGATEAREA`` on an input and ``ANTENNADIFFAREA`` on an output carry no layer, so each holds on every layer. flow/views_lef.tcl sums them over the cell pins on the pin's net from the kit's cell LEF (sg13g2_stdcell.lef), taking one figure per cell pin where the kit lists a gate on several layers. An antenna diode that routing placed on an input's net adds its diffusion to that input. ``ANTENNAPARTIALMETALAREA`` gives, for each layer, the metal of the block's own wire on the pin's net, measured from the routed segments at the layer's default width (the router's small patches are left out). The writer's abstract has none of these statements, and the step stops if an input reaches cells but no gate or an output has no diffusion behind it.
 
-.. list-table:: Cells behind the signal pins, base revision, second ECO round of a rebuild of release 1.0
+.. list-table:: Cells behind the signal pins, R20 (pins of each revision)
    :header-rows: 1
 
    * - Pins
      - Cells on the pin's net
      - Gate area (um2)
      - Diffusion area (um2)
-   * - the other 162 outputs
+     - Base
+     - Final
+   * - output
      - sg13g2_buf_1
-     - 
+     -
      - 0.7086
-   * - ``demap_ready``
-     - sg13g2_buf_8
-     - 
-     - 2.8272
-   * - 90 inputs
-     - sg13g2_buf_1
-     - 0.1807
-     - 
-   * - 98 inputs
-     - sg13g2_dlygate4sd3_1 (hold repair)
-     - 0.1092
-     - 
-   * - 11 inputs of the subframe strobe group
-     - sg13g2_dlygate4sd3_1 and a diode (sg13g2_antennanp)
-     - 0.1092
-     - 2.0154
-   * - ``csr_awaddr[3:2]``, ``rst_tdec_n``, ``tdec_data[31]``
-     - sg13g2_buf_1 and a diode
-     - 0.1807
-     - 2.0154
-   * - ``clk_core``, ``rst_core_n``
-     - sg13g2_buf_16
-     - 1.4508
-     - 
-   * - ``clk_tdec``
-     - sg13g2_buf_8
-     - 0.7254
-     - 
-   * - ``clk_reg``
-     - sg13g2_buf_4
-     - 0.3146
-     - 
-   * - ``csr_bresp``, ``csr_rresp``, ``mtch_tuser[1:0]``
+     - 162
+     - 162
+   * - output
      - sg13g2_tielo, and two sg13g2_mux2_1 inputs
      - 0.4524
      - 0.2992
-   * - ``csr_awaddr[1:0]``, ``csr_araddr[1:0]``, ``csr_wdata[31]``
+     - ``csr_bresp[1:0]``, ``csr_rresp[1:0]``, ``mtch_tuser[1:0]``
+     - ``csr_bresp[1:0]``, ``csr_rresp[1:0]``, ``mtch_tuser[1:0]``
+   * - output
+     - sg13g2_buf_8
+     -
+     - 2.8272
+     - ``demap_ready``
+     - ``demap_ready``
+   * - input
+     - sg13g2_dlygate4sd3_1 (hold repair)
+     - 0.1092
+     -
+     - 161
+     - 175
+   * - input
+     - sg13g2_buf_1
+     - 0.1807
+     -
+     - 26
+     - 20
+   * - input
+     - sg13g2_dlygate4sd3_1 (hold repair) and a diode (sg13g2_antennanp)
+     - 0.1092
+     - 2.0154
+     - 14
+     - ``csr_awaddr[3]``, ``demap_kind[0]``
+   * - input
      - none
      - 0
-     - 
+     -
+     - ``csr_araddr[1:0]``, ``csr_awaddr[1:0]``, ``csr_wdata[31]``
+     - ``csr_araddr[1:0]``, ``csr_awaddr[1:0]``, ``csr_wdata[31]``
+   * - input
+     - sg13g2_buf_1 and a diode (sg13g2_antennanp)
+     - 0.1807
+     - 2.0154
+     - ``demap_valid``, ``rst_tdec_n``
+     - ``csr_araddr[5:4]``, ``csr_awaddr[7]``, ``demap_valid``, ``rst_tdec_n``, ``test_mode``
+   * - input
+     - sg13g2_buf_16
+     - 1.4508
+     -
+     - ``clk_core``
+     - ``clk_core``, ``rst_core_n``
+   * - input
+     - sg13g2_buf_8
+     - 0.7254
+     -
+     - ``clk_tdec``
+     - ``clk_tdec``
+   * - input
+     - sg13g2_buf_8 and a diode (sg13g2_antennanp)
+     - 0.7254
+     - 2.0154
+     - ``rst_core_n``
+     - 0
+   * - input
+     - sg13g2_buf_2 and a diode (sg13g2_antennanp)
+     - 0.2132
+     - 2.0154
+     - ``rst_reg_n``
+     - 0
+   * - input
+     - sg13g2_dlygate4sd2_1, the delay that balances clk_reg
+     - 0.1092
+     -
+     - 0
+     - ``clk_reg``
 
-After ``buffer_ports`` each input drives one input buffer, which hold repair may have turned into a delay cell, and each output is driven by one buffer. The clock pins drive the first cell of their tree. The six constant outputs share their net with the tie cell's other loads in the block, so they state both areas. The five inputs that no register reads reach no cell and state a gate area of 0. Placement keeps most first cells near their pins, but not all. Half the pins have theirs within 23.5 um, while the first cell of ``demap_last`` lies 954 um inside the block, those of ``clk_core``, ``demap_ready`` and ``rst_core_n`` 1,100 to 1,300 um, and the tie cells of the constant outputs up to 1,482 um. build/REV/views/antenna_pins.rpt lists the cells, their distance and the metal behind every pin.
+After ``buffer_ports`` each input drives one input buffer, which hold repair may have turned into a delay cell, and each output is driven by one buffer. The clock pins drive the first cell of their tree. At clk_reg that is the delay cell that balances it to clk_core (flow/clock_balance.tcl), which the base revision's row of sg13g2_dlygate4sd3_1 includes. The six constant outputs share their net with the tie cell's other loads in the block, so they state both areas. The five inputs that no register reads reach no cell and state a gate area of 0. Placement keeps most first cells near their pins, but not all. Half the pins have theirs within 22.1 um (base) and 20.8 um (final). The first cells of ``clk_core``, ``demap_ready``, ``rst_core_n`` and ``rst_tdec_n`` lie 1,054 to 1,295 um inside the base revision, and those of ``clk_core``, ``demap_ready``, ``demap_valid`` and ``rst_core_n`` 908 to 1,271 um inside the final one. The tie cells of the constant outputs lie up to 1,366 um (base) and 1,284 um (final) from their pins. build/REV/views/antenna_pins.rpt lists the cells, their distance and the metal behind every pin.
 
 Antennas at the pins
 ~~~~~~~~~~~~~~~~~~~~
@@ -184,9 +226,9 @@ Antennas at the pins
 Inside the block, each net from a pin to its first cell is routed and checked with the block's own antenna check, which sign-off passes. The wires that your router draws to the pins are yours to check, and the areas in the LEF let your tools see the gate behind each input and the diffusion behind each output. Without them a router treats a block pin as a net end with neither, and a net whose only gate is inside the block passes its antenna check whatever its length.
 
 - Read the LEF as it is into your router, and run OpenROAD's ``check_antennas`` (or your router's own check) on the routed chip. It counts the block's gate and diffusion areas on every net that reaches a pin. Where your checker reads ``ANTENNAPARTIALMETALAREA``, it also adds the block's own metal on the net to yours. Repair what it finds with the kit's diode, sg13g2_antennanp, placed beside the block's pin, for example with ``repair_antennas sg13g2_antennanp`` before detailed routing.
-- The kit allows a cumulative metal-to-gate ratio of 200 on Metal1 to TopMetal1 until a diffusion joins the net. An input with the 0.1807 um2 of sg13g2_buf_1 behind it therefore takes about 36 um2 of your metal, some 180 um of minimum-width wire, on the layers that are drawn before your driver's diffusion joins the net. Expect diodes on long nets into the block's inputs that your router reaches from above.
+- The kit allows a cumulative metal-to-gate ratio of 200 on Metal1 to TopMetal1 until a diffusion joins the net. An input with the 0.1092 um2 of sg13g2_dlygate4sd3_1 behind it (the most common case in R20) therefore takes about 22 um2 of your metal, some 109 um of minimum-width wire, and one with the 0.1807 um2 of sg13g2_buf_1 about 36 um2, on the layers that are drawn before your driver's diffusion joins the net. Expect diodes on long nets into the block's inputs that your router reaches from above.
 - The kit's KLayout antenna deck reads the GDS flat and sees the block's own cells, but it credits a diffusion that joins the net only on a higher metal, so it passes some nets that ``check_antennas`` reports. Use ``check_antennas`` on the chip's database as the check and the deck as a second look.
-- Some pins' nets already hold much metal inside the block: ``demap_last`` 188.3 um2 of Metal3 and 80.7 um2 of Metal2 against 0.1807 um2 of gate, ``test_mode`` 50.4 um2 of Metal3, ``tdec_last`` 33.4 um2 of Metal4. The block's own check passes them, but your metal on the pin's layer adds to the block's. Look at those nets first, and put a diode beside the pin where your wire to it is long.
+- Some inputs' nets already hold much metal inside the block. In the base revision ``sf_sfn[0]`` has 130.9 um2 of Metal5 and ``sf_sfn[9]`` 128.4 um2 of Metal3, both with a diode, and ``sf_sfn[7]`` 127.8 um2 of Metal3, each against 0.1092 um2 of gate. In the final revision ``demap_valid`` has 223.3 um2 of Metal5 and 68.7 um2 of Metal4 against 0.1807 um2 of gate, with a diode, and ``sf_strobe`` 95.8 um2 of Metal3 against 0.1092 um2. Some clock and reset nets carry more behind larger gates or a diode, for example ``clk_core`` with 222.7 um2 of Metal5 in the base revision (R20). The block's own check passes them, but your metal on the pin's layer adds to the block's. Look at those nets first, and put a diode beside the pin where your wire to it is long.
 - The revisions may have different cells behind a pin, so check the chip with the LEF of the revision that you build. ``make check-lef-pins`` lists the pins whose areas differ.
 
 Timing models
@@ -225,99 +267,149 @@ Constraints
 
 Each SDC is the block's own constraint file for its mode, with two changes. The sign-off helper is replaced by the register that each clock's budgets are measured from, chosen nearest the clock's mean insertion delay at both corners, and the input driver (``set_driving_cell`` sg13g2_buf_4 on every input) is left out, because your cells drive the block's inputs. The shift mode's SDC also times ``scan_en`` (see Timing models). It keeps the clocks and their relation, the mode settings, loads, derates, port budgets and every exception with its reason as a comment. Read it with the netlist and a SPEF, because it names register pins inside the block.
 
-Sign-off times each corner alone with the helper and the driver, so its slacks differ from those of the integration SDC in two ways. The helper picks each corner's own reference register, a few ps from the one that serves both corners, and the missing driver takes its delay (about 0.1 ns at the slow corner) out of every input path, the clock pins' too. Hold at an input with a budget of 0 is then what the block's own wire and buffer give, so the worst hold of the integration SDC is smaller than sign-off's. ``make check-views-read`` reads each mode's SDC with the netlist and each corner's extraction and compares its worst slacks with those of the session that wrote the model of that mode and corner, which reads the same SDC. In run R17 the functional SDC gives at the slow corner setup +0.426 and hold -0.078 ns in the base revision and +0.339 and +0.115 ns in the final one. Sign-off, with the driver, gives the base revision +0.150 ns of hold at the slow corner.
+Sign-off times each corner alone with the helper and the driver, so its slacks differ from those of the integration SDC in two ways. The helper picks each corner's own reference register, a few ps from the one that serves both corners, and the missing driver takes its delay (about 0.1 ns at the slow corner) out of every input path, the clock pins' too. Hold at an input with a budget of 0 is then what the block's own wire and buffer give, so the worst hold of the integration SDC is smaller than sign-off's. ``make check-views-read`` reads each mode's SDC with the netlist and each corner's extraction and compares its worst slacks with those of the session that wrote the model of that mode and corner, which reads the same SDC. In run R20 the functional SDC gives setup +0.209 and hold +0.063 ns at the slow corner and setup +2.576 and hold +0.063 ns at the fast one in the base revision, and setup +0.338 and hold +0.136 ns (slow), +2.587 and +0.052 ns (fast) in the final one.
 
-Hold at every input with the integration SDC, the netlist and each corner's extraction, and no input driver, is printed by ``make check-views-read``, which also writes the slack of every input to build/checks/views/read_REV/input_hold.rpt. The worst input of each interface in the functional mode:
+Hold at every input with the integration SDC, the netlist and each corner's extraction, and no input driver, is printed by ``make check-views-read``, which also writes the slack of every input to build/checks/views/read_REV/input_hold.rpt. The worst input of each interface in the functional mode, at both corners of both revisions:
 
-.. list-table:: Hold at the inputs with no driver, functional mode, base revision, second ECO round of a rebuild of release 1.0 (ns)
+.. list-table:: Hold at the inputs with no driver, functional mode, R20 (ns)
    :header-rows: 1
 
    * - Inputs
-     - Slow
-     - Fast
+     - Base, slow
+     - Base, fast
+     - Final, slow
+     - Final, fast
    * - ``csr_araddr[*]``
-     - 0.929 (csr_araddr[2])
-     - 0.284 (csr_araddr[2])
+     - 1.010 (csr_araddr[5])
+     - 0.318 (csr_araddr[5])
+     - 0.870 (csr_araddr[9])
+     - 0.270 (csr_araddr[6])
    * - ``csr_arvalid``
-     - 0.697 (csr_arvalid)
-     - 0.243 (csr_arvalid)
+     - 1.233 (csr_arvalid)
+     - 0.464 (csr_arvalid)
+     - 1.403 (csr_arvalid)
+     - 0.538 (csr_arvalid)
    * - ``csr_awaddr[*]``
-     - 0.530 (csr_awaddr[2])
-     - 0.181 (csr_awaddr[2])
+     - 0.765 (csr_awaddr[6])
+     - 0.277 (csr_awaddr[6])
+     - 0.746 (csr_awaddr[5])
+     - 0.271 (csr_awaddr[5])
    * - ``csr_awvalid``
-     - 0.738 (csr_awvalid)
-     - 0.287 (csr_awvalid)
+     - 1.317 (csr_awvalid)
+     - 0.528 (csr_awvalid)
+     - 1.369 (csr_awvalid)
+     - 0.549 (csr_awvalid)
    * - ``csr_bready``
-     - 0.605 (csr_bready)
-     - 0.231 (csr_bready)
+     - 1.401 (csr_bready)
+     - 0.543 (csr_bready)
+     - 1.026 (csr_bready)
+     - 0.387 (csr_bready)
    * - ``csr_rready``
-     - 1.141 (csr_rready)
-     - 0.446 (csr_rready)
+     - 1.735 (csr_rready)
+     - 0.688 (csr_rready)
+     - 1.798 (csr_rready)
+     - 0.731 (csr_rready)
    * - ``csr_wdata[*]``
-     - 0.294 (csr_wdata[3])
-     - 0.083 (csr_wdata[3])
+     - 0.832 (csr_wdata[6])
+     - 0.307 (csr_wdata[6])
+     - 0.801 (csr_wdata[21])
+     - 0.289 (csr_wdata[21])
    * - ``csr_wstrb[*]``
-     - 0.263 (csr_wstrb[2])
-     - 0.069 (csr_wstrb[2])
+     - 0.931 (csr_wstrb[2])
+     - 0.347 (csr_wstrb[2])
+     - 0.940 (csr_wstrb[2])
+     - 0.328 (csr_wstrb[2])
    * - ``csr_wvalid``
-     - 0.685 (csr_wvalid)
-     - 0.270 (csr_wvalid)
+     - 1.213 (csr_wvalid)
+     - 0.495 (csr_wvalid)
+     - 1.299 (csr_wvalid)
+     - 0.528 (csr_wvalid)
    * - ``dci_ready``
-     - 0.628 (dci_ready)
-     - 0.230 (dci_ready)
+     - 0.793 (dci_ready)
+     - 0.329 (dci_ready)
+     - 0.875 (dci_ready)
+     - 0.315 (dci_ready)
    * - ``demap_data[*]``
-     - 0.159 (demap_data[48])
-     - 0.042 (demap_data[48])
+     - 0.697 (demap_data[23])
+     - 0.251 (demap_data[4])
+     - 0.681 (demap_data[19])
+     - 0.294 (demap_data[57])
    * - ``demap_index[*]``
-     - 0.396 (demap_index[3])
-     - 0.188 (demap_index[9])
+     - 0.717 (demap_index[1])
+     - 0.306 (demap_index[1])
+     - 0.779 (demap_index[8])
+     - 0.342 (demap_index[8])
    * - ``demap_kind[*]``
-     - 0.339 (demap_kind[0])
-     - 0.120 (demap_kind[0])
+     - 1.412 (demap_kind[1])
+     - 0.528 (demap_kind[1])
+     - 0.795 (demap_kind[1])
+     - 0.275 (demap_kind[1])
    * - ``demap_last``
-     - -0.078 (demap_last)
-     - 0.022 (demap_last)
+     - 1.520 (demap_last)
+     - 0.576 (demap_last)
+     - 1.092 (demap_last)
+     - 0.446 (demap_last)
    * - ``demap_valid``
-     - 0.578 (demap_valid)
-     - 0.196 (demap_valid)
+     - 1.117 (demap_valid)
+     - 0.386 (demap_valid)
+     - 0.503 (demap_valid)
+     - 0.292 (demap_valid)
    * - ``mtch_tready``
-     - 0.112 (mtch_tready)
-     - 0.087 (mtch_tready)
+     - 0.587 (mtch_tready)
+     - 0.291 (mtch_tready)
+     - 0.833 (mtch_tready)
+     - 0.354 (mtch_tready)
    * - ``scan_in[*]``
-     - 0.564 (scan_in[4])
-     - 0.124 (scan_in[4])
+     - 1.035 (scan_in[3])
+     - 0.332 (scan_in[3])
+     - 1.086 (scan_in[1])
+     - 0.340 (scan_in[1])
    * - ``sf_sfn[*]``
-     - 0.921 (sf_sfn[9])
-     - 0.314 (sf_sfn[9])
+     - 0.577 (sf_sfn[4])
+     - 0.185 (sf_sfn[4])
+     - 0.812 (sf_sfn[6])
+     - 0.254 (sf_sfn[2])
    * - ``sf_strobe``
-     - 0.574 (sf_strobe)
-     - 0.169 (sf_strobe)
+     - 1.174 (sf_strobe)
+     - 0.425 (sf_strobe)
+     - 1.292 (sf_strobe)
+     - 0.434 (sf_strobe)
    * - ``sf_subframe[*]``
-     - 0.802 (sf_subframe[0])
-     - 0.263 (sf_subframe[0])
+     - 1.140 (sf_subframe[2])
+     - 0.416 (sf_subframe[2])
+     - 1.217 (sf_subframe[0])
+     - 0.437 (sf_subframe[0])
    * - ``tdec_data[*]``
-     - 0.342 (tdec_data[0])
-     - 0.093 (tdec_data[29])
+     - 0.723 (tdec_data[0])
+     - 0.277 (tdec_data[0])
+     - 0.783 (tdec_data[26])
+     - 0.289 (tdec_data[26])
    * - ``tdec_first``
-     - 0.360 (tdec_first)
-     - 0.086 (tdec_first)
+     - 0.832 (tdec_first)
+     - 0.309 (tdec_first)
+     - 0.927 (tdec_first)
+     - 0.341 (tdec_first)
    * - ``tdec_last``
-     - 0.321 (tdec_last)
-     - 0.077 (tdec_last)
+     - 0.882 (tdec_last)
+     - 0.327 (tdec_last)
+     - 0.929 (tdec_last)
+     - 0.332 (tdec_last)
    * - ``tdec_valid``
-     - 1.442 (tdec_valid)
-     - 0.497 (tdec_valid)
+     - 1.130 (tdec_valid)
+     - 0.400 (tdec_valid)
+     - 0.821 (tdec_valid)
+     - 0.280 (tdec_valid)
 
-The base revision's -0.078 ns is one path, from ``demap_last`` to ``u_reg_ingress.beat_last``. The input arrives at the reference register's clock (budget 0) from an ideal driver. Either drive ``demap_last`` so that it changes at least 0.08 ns after the block's reference clock arrival at the slow corner (the sg13g2_buf_4 of the block's constraints takes 0.14 ns), or time hold at that pin with your own driver, using the Liberty model's hold arc. Every other input has 0.11 ns or more.
+Every input meets hold with no driver, at both corners of both revisions and in both modes. The worst input is 0.577 ns at ``sf_sfn[4]`` at the slow corner and 0.185 ns at ``sf_sfn[4]`` at the fast one in the base revision, and 0.503 ns at ``demap_valid`` and 0.254 ns at ``sf_sfn[2]`` in the final one. The shift mode gives the same slack at every input of the table, and ``scan_en``, which the shift mode times, has 1.443 and 0.398 ns (base, slow and fast) and 1.397 and 0.397 ns (final). In run R17 the base revision's ``demap_last`` missed by 0.078 ns at the slow corner, on its one path into ``u_reg_ingress.beat_last``, because hold repair saw that input through the constraints' driver, which delays it by about 0.14 ns. The repair steps now keep 0.2 ns of hold on every input path with no driver (the repair margins of constraints/func.sdc, which sign-off and the views leave out). Your driver may therefore change an input as soon as the clock reaches the block's reference register, as the budget of 0 allows.
 
 Chip-top budgets
 ~~~~~~~~~~~~~~~~
 
-If you time the block through its timing model alone, read the chip-top SDC of the mode and corner that you time, vistula_pdcch_top_MODE_CORNER.sdc, with the model of that mode and corner. It names only the block's ports and the clocks on them, so it applies to a top whose ports are wired straight to the block's pins, and it names no pin inside the block. Each budget of the integration SDC counts from its clock's arrival at the block's reference register. The chip-top SDC moves it to the clock pin by that corner's arrival, taken without derates as the model has it, so an input delay grows by the arrival and an output delay shrinks by it. The header of each file gives the arrivals. They differ by 1.745 ns (3.060 ns at the slow corner, 1.315 ns at the fast one, base revision) between the corners for clk_core, so one SDC for both corners would be that far off at one of them, and a hold check at the fast corner with the slow corner's budgets would pass inputs that miss.
+If you time the block through its timing model alone, read the chip-top SDC of the mode and corner that you time, vistula_pdcch_top_MODE_CORNER.sdc, with the model of that mode and corner. It names only the block's ports and the clocks on them, so it applies to a top whose ports are wired straight to the block's pins, and it names no pin inside the block. Each budget of the integration SDC counts from its clock's arrival at the block's reference register. The chip-top SDC moves it to the clock pin by that corner's arrival, taken without derates as the model has it, so an input delay grows by the arrival and an output delay shrinks by it. The header of each file gives the arrivals. They differ by 1.827 ns (3.196 ns at the slow corner, 1.369 ns at the fast one, base revision) between the corners for clk_core, so one SDC for both corners would be that far off at one of them, and a hold check at the fast corner with the slow corner's budgets would pass inputs that miss.
 
 The chip-top SDC keeps the block's clocks, uncertainty, mode settings, loads, budgets and the exceptions between clocks, and sets propagated clocks (see Timing models). It leaves derates to you, because the model carries none. The reset ports keep their budget of 0 and lose their hold check, while their bound into the block's registers is held by the model's arcs.
 
-``make check-views-read`` reads each chip-top SDC with the model of its own mode and corner, with the block as the one instance of a small top, and compares the slack of every port with its slack on the netlist and the extraction under the integration SDC, both without derates. On the base revision (second ECO round of a rebuild of release 1.0) inputs agree to within 1 ps in setup and hold, at both corners and in both modes, and outputs' setup to within 57 ps, with the model on the pessimistic side, because the writer builds each output's table from its driver alone. Hold at the outputs is not compared, as the model gives each output one delay. The block's derates take up to 0.573 ns of setup and 0.399 ns of hold slack from a port at the slow corner, and 0.236 and 0.169 ns at the fast one, which the model and these budgets leave to your own derates. Read on the fast model, the slow corner's functional SDC puts every input's hold 1.745 ns (clk_core) to 1.889 ns (clk_reg) too high.
+``make check-views-read`` reads each chip-top SDC with the model of its own mode and corner, with the block as the one instance of a small top, and compares the slack of every port with its slack on the netlist and the extraction under the integration SDC, both without derates. In run R20 it compared 565 port slacks in each mode and corner of each revision. Inputs agree to within 1 ps in setup and 1 ps in hold, at both corners, in both modes and in both revisions, and outputs' setup to within 54 ps, with the model on the pessimistic side, because the writer builds each output's table from its driver alone. Hold at the outputs is not compared, as the model gives each output one delay. The block's derates take up to 0.650 ns of setup and 0.448 ns of hold slack from a port at the slow corner, and 0.264 and 0.190 ns at the fast one, which the model and these budgets leave to your own derates. Read on the fast model, the slow corner's functional SDC would put the hold of every input too high by the difference of the two corners' arrivals, 1.827 to 1.850 ns for clk_core and 1.996 to 2.029 ns for clk_reg (base and final).
 
 Pins
 ----
@@ -408,7 +500,7 @@ Clocks
 
 Every port budget is measured from the clock's arrival at the block's registers, not at its pin. Balance each clock pin of the block so that its registers see an edge together with your registers of the same clock, which means that the pin is reached earlier than your registers by the block's insertion delay. The insertion delay below is the midpoint of the model's minimum and maximum clock tree path. The minimum of clk_core is set by the SRAM clock pins, which lead the flops on purpose (see below), so do not balance to it.
 
-.. list-table:: Insertion delay from the timing models, R17 (ns, midpoint and range, as make check-port-budgets reads them)
+.. list-table:: Insertion delay from the timing models, R20 (ns, midpoint and range, as make check-port-budgets reads them)
    :header-rows: 1
 
    * - Clock
@@ -417,24 +509,24 @@ Every port budget is measured from the clock's arrival at the block's registers,
      - Final, slow
      - Final, fast
    * - clk_core
-     - 2.815 (2.099 to 3.531)
-     - 1.244 (0.942 to 1.545)
-     - 3.001 (2.397 to 3.606)
-     - 1.307 (1.076 to 1.537)
+     - 3.018 (2.267 to 3.769)
+     - 1.318 (1.016 to 1.620)
+     - 3.122 (2.558 to 3.686)
+     - 1.348 (1.130 to 1.567)
    * - clk_reg
-     - 3.331 (3.202 to 3.459)
-     - 1.396 (1.350 to 1.443)
-     - 3.514 (3.371 to 3.657)
-     - 1.466 (1.404 to 1.528)
+     - 3.505 (3.386 to 3.623)
+     - 1.485 (1.440 to 1.529)
+     - 3.566 (3.429 to 3.703)
+     - 1.501 (1.443 to 1.558)
    * - clk_tdec
-     - 1.121 (1.008 to 1.235)
-     - 0.473 (0.429 to 0.517)
-     - 1.124 (1.021 to 1.227)
-     - 0.467 (0.423 to 0.510)
+     - 1.148 (0.965 to 1.331)
+     - 0.481 (0.414 to 0.548)
+     - 1.079 (0.986 to 1.173)
+     - 0.453 (0.407 to 0.499)
 
-The models count from a pin with no driver. Inside the block, clk_reg's registers are balanced to clk_core's with the constraints' sg13g2_buf_4 at both clock pins. That buffer takes about 0.5 ns at the slow corner to drive clk_core's 0.19 to 0.25 pF, and little to drive clk_reg's 0.02 pF. This is why clk_reg's insertion delay from the pin is about 0.5 ns (slow) and 0.15 ns (fast) longer than clk_core's.
+The models count from a pin with no driver. Inside the block, clk_reg's registers are balanced to clk_core's with the constraints' sg13g2_buf_4 at both clock pins. That buffer takes much longer to drive clk_core's 0.17 to 0.23 pF than clk_reg's 0.02 pF, which is why clk_reg's insertion delay from the pin is 0.44 to 0.49 ns (slow) and 0.15 to 0.17 ns (fast) longer than clk_core's.
 
-.. list-table:: Clock pin capacitance from the timing models, R17 (pF)
+.. list-table:: Clock pin capacitance from the timing models, R20 (pF)
    :header-rows: 1
 
    * - Clock
@@ -443,60 +535,60 @@ The models count from a pin with no driver. Inside the block, clk_reg's register
      - Final, slow
      - Final, fast
    * - clk_core
-     - 0.1949
-     - 0.1612
-     - 0.2523
-     - 0.2063
+     - 0.2285
+     - 0.1876
+     - 0.2036
+     - 0.1680
    * - clk_reg
+     - 0.0152
+     - 0.0146
      - 0.0166
-     - 0.0164
-     - 0.0188
-     - 0.0182
+     - 0.0156
    * - clk_tdec
-     - 0.0211
+     - 0.0212
      - 0.0217
-     - 0.0207
-     - 0.0214
+     - 0.0218
+     - 0.0222
 
 Skew between clk_core and clk_reg
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Paths between clk_core and clk_reg are timed with both edges aligned at the pins, so any skew between the two pins adds to them directly. A later clk_reg eats into the hold slack from clk_core to clk_reg and the setup slack from clk_reg to clk_core, and an earlier clk_reg eats into the other two. The worst slacks of those paths (build/REV/views/clock_crossings_CORNER.rpt) therefore bound the skew that you may leave between the two pins, and ``make check-views-read`` prints that window for each corner from the netlist, the extraction and the functional integration SDC. The slacks already contain the block's 250 ps setup and 50 ps hold uncertainty.
 
-.. list-table:: Skew allowed at the pins, clk_reg against clk_core, R17 (ns)
+.. list-table:: Skew allowed at the pins, clk_reg against clk_core, R20 (ns)
    :header-rows: 1
 
    * - Revision and corner
      - clk_reg later by at most
      - clk_reg earlier by at most
    * - base, slow
-     - 0.259
-     - 0.858
+     - 0.576
+     - 1.248
    * - base, fast
-     - 0.054
-     - 0.264
+     - 0.218
+     - 0.402
    * - final, slow
-     - 0.252
-     - 0.936
+     - 0.684
+     - 1.059
    * - final, fast
-     - 0.075
-     - 0.276
+     - 0.279
+     - 0.341
 
-The fast corner sets every limit, through the hold slacks in both directions. To serve both revisions, keep clk_reg between 0.264 ns earlier and 0.054 ns later than clk_core at the pins. Like the models, these slacks are measured from pins with no driver.
+The fast corner sets every limit, through the hold slacks in both directions. To serve both revisions, keep clk_reg between 0.341 ns earlier and 0.218 ns later than clk_core at the pins, which meets the 0.15 ns either way that the block is built for. In run R17 clk_reg could be only 0.054 ns (base) and 0.075 ns (final) later at the fast corner. The repair steps now time the paths between the two clocks with 0.2 ns more uncertainty each way (the repair margins of constraints/func.sdc), so they keep their slack under that skew. Like the models, these slacks are measured from pins with no driver.
 
-Inside the block, the clk_reg registers' mean latency lies within 0.1 ns of the clk_core mean at both corners, with the constraints' drivers (``make check-clocks``, R17). The offset is -0.018 ns (slow) and +0.020 ns (fast) in the base revision, and -0.012 and +0.023 ns in the final one. The first ECO round sets the delay at clk_reg's port on the extraction of the routed design (flow/clock_balance.tcl). In run R15 that delay was set on placement estimates, and clk_reg ended 0.19 ns late.
+Inside the block, the clk_reg registers' mean latency lies within 0.1 ns of the clk_core mean at both corners, with the constraints' drivers (``make check-clocks``, R20). The offset is -0.002 ns (slow) and +0.043 ns (fast) in the base revision, and +0.028 and +0.033 ns in the final one. The first ECO round sets the delay at clk_reg's port on the extraction of the routed design (flow/clock_balance.tcl). In run R15 that delay was set on placement estimates, and clk_reg ended 0.19 ns late.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
 
-The SRAM clock pins are driven about 0.7 ns ahead of the flops around them at the slow corner, because the SRAMs' data-in hold is 1.05 ns there. This is internal to the block and needs nothing from you, but it is why the model's minimum clock tree path of clk_core lies some 0.6 ns below its midpoint. ``make check-clocks`` found the SRAM clocks 0.674 to 0.851 ns ahead in the base revision and 0.691 to 0.877 ns in the final one (R17, slow corner).
+The SRAM clock pins are driven about 0.7 ns ahead of the flops around them at the slow corner, because the SRAMs' data-in hold is 1.05 ns there. This is internal to the block and needs nothing from you, but it is why the model's minimum clock tree path of clk_core lies 0.75 ns (base) and 0.56 ns (final) below its midpoint at the slow corner. ``make check-clocks`` found the SRAM clocks 0.717 to 0.842 ns ahead in the base revision and 0.545 to 0.725 ns in the final one (R20, slow corner).
 
 Port budgets
 ------------
 
 The block leaves the budgets below to the logic outside it, against the clock at its registers. ``make check-port-budgets`` holds each port of the Liberty models to them: the model's setup at the pin plus the budget, the insertion delay and 250 ps uncertainty must fit the period, and so must the clock-to-output delay at 10 fF less the insertion delay, plus the budget and the uncertainty. Hold is judged with the minimum budget of 0 and 50 ps uncertainty. The slack columns give the worst port of each interface.
 
-.. list-table:: Port budgets and the models' worst slack, R17 (ns)
+.. list-table:: Port budgets and the models' worst slack, R20 (ns)
    :header-rows: 1
 
    * - Interface
@@ -509,92 +601,92 @@ The block leaves the budgets below to the logic outside it, against the clock at
    * - REG link inputs
      - clk_core
      - 3.3 in
-     - 1.582
-     - 1.701
-     - 0.090
-     - 0.174
+     - 1.545
+     - 1.630
+     - 0.342
+     - 0.365
    * - ``demap_ready``
      - clk_core
      - 3.3 out
-     - 3.378
-     - 3.561
+     - 3.670
+     - 3.781
      -
      -
    * - subframe strobe, ``sf_sfn``, ``sf_subframe``
      - clk_core
      - 4.5 in
-     - 2.168
-     - 2.143
-     - 0.238
-     - 0.133
+     - 1.632
+     - 1.651
+     - 0.300
+     - 0.370
    * - DCI link outputs
      - clk_core
      - 4.2 out
-     - 0.679
-     - 0.920
+     - 0.684
+     - 0.585
      -
      -
    * - ``dci_ready``
      - clk_core
      - 4.2 in
-     - 2.449
-     - 2.595
-     - 0.301
-     - 0.214
+     - 2.053
+     - 2.079
+     - 0.439
+     - 0.429
    * - MTCH stream outputs
      - clk_core
      - 3.8 out
-     - 2.870
-     - 2.887
+     - 2.862
+     - 2.966
      -
      -
    * - ``mtch_tready``
      - clk_core
      - 3.8 in
-     - 3.169
-     - 2.506
-     - 0.154
-     - 0.395
+     - 2.639
+     - 2.289
+     - 0.399
+     - 0.462
    * - MCH link inputs
      - clk_tdec
      - 4.0 in
-     - 2.070
-     - 2.085
-     - 0.115
-     - 0.117
+     - 2.728
+     - 2.733
+     - 0.313
+     - 0.334
    * - ``tdec_ready``
      - clk_tdec
      - 4.0 out
-     - 3.968
-     - 3.775
+     - 4.650
+     - 4.344
      -
      -
    * - register port inputs
      - clk_reg
      - 8.3 in
-     - 3.686
-     - 2.697
-     - 0.216
-     - 0.234
+     - 2.822
+     - 2.674
+     - 0.422
+     - 0.413
    * - register port outputs, ``csr_irq``
      - clk_reg
      - 8.3 out
-     - 6.340
-     - 6.358
+     - 6.168
+     - 6.260
      -
      -
    * - ``scan_in``, ``scan_out`` in the functional mode
      - chain clock
      - a quarter of its period, in and out
-     - 4.116
-     - 4.470
-     - 0.186
-     - 0.192
+     - 4.239
+     - 4.164
+     - 0.429
+     - 0.445
    * - ``rst_core_n``, ``rst_reg_n``, ``rst_tdec_n``
      - own clock
      - 0
-     - 6.975
-     - 6.826
+     - 7.056
+     - 6.716
      -
      -
 
@@ -626,7 +718,7 @@ Scan
 
 The block has full scan in eight chains, each in one clock domain, with no lockup latch. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 
-.. list-table:: Scan chains, R17 (flops)
+.. list-table:: Scan chains, R20 (flops)
    :header-rows: 1
 
    * - Chains
@@ -635,8 +727,8 @@ The block has full scan in eight chains, each in one clock domain, with no locku
      - Final
    * - 0 to 5
      - clk_core
-     - 865 or 866 each
-     - 962 or 963 each
+     - 860 or 861 each
+     - 957 or 958 each
    * - 6
      - clk_reg
      - 338
@@ -646,16 +738,16 @@ The block has full scan in eight chains, each in one clock domain, with no locku
      - 569
      - 569
 
-To shift, set ``scan_en`` and ``test_mode`` to 1 and drive all three clocks from their pins at 25 MHz (40 ns). ``scan_en`` selects the chains and opens every clock gate through its test pin. ``test_mode`` bypasses the reset synchronizers, so each reset port reaches its flops directly and must be held inactive through a shift. The shift mode's SDC gives every scan and functional port a quarter of the shift period (10 ns) on the tester's side, in and out. ``make check-scan`` shifts a pattern through every chain of the final database by simulation. It passes on both revisions in run R17, with every scan flop on a chain (6,099 in the base revision, 6,982 in the final one). In run R15 it failed, because 24 (base) and 25 (final) scan flops that placement sized to drive 2 were left off the chains. The stitch step now takes scan flops of every drive. In the functional mode both pins must be held at 0.
+To shift, set ``scan_en`` and ``test_mode`` to 1 and drive all three clocks from their pins at 25 MHz (40 ns). ``scan_en`` selects the chains and opens every clock gate through its test pin. ``test_mode`` bypasses the reset synchronizers, so each reset port reaches its flops directly and must be held inactive through a shift. The shift mode's SDC gives every scan and functional port a quarter of the shift period (10 ns) on the tester's side, in and out. ``make check-scan`` shifts a pattern through every chain of the final database by simulation. It passes on both revisions in run R20, with every scan flop on a chain (6,068 in the base revision, 6,951 in the final one). The spare flops, 78 in the base revision and 76 in the final one, are on no chain and are counted apart. Release 1.0 had 6,099 and 6,982 scan flops (R17). In run R15 the check failed, because 24 (base) and 25 (final) scan flops that placement sized to drive 2 were left off the chains. The stitch step now takes scan flops of every drive. In the functional mode both pins must be held at 0.
 
 Power
 -----
 
 The block's grid has Metal1 rails, horizontal Metal5 straps (1.6 um, every 45.36 um) and the vertical TopMetal1 straps of the supply pins, in VDD and VSS pairs every 80 um. The SRAMs' supply pins are crossed by Metal5 stripes every 28 um, joined to TopMetal1. You join the TopMetal1 straps from your TopMetal2 grid. Feed every strap, with vias along its length, so that the block's drop is what its sign-off measured.
 
-The block keeps its static IR drop within 3% of the supply on each rail at the workload's power, and both revisions passed sign-off's static IR check on that limit in run R17, with 0.099% (base) and 0.071% (final) of the supply on the worst rail, ideal supplies at the TopMetal1 pins. Your grid's drop adds to this, so your own budget for the supply at the block's pins must leave room for the block's 3%.
+The block keeps its static IR drop within 3% of the supply on each rail at the workload's power, and both revisions passed sign-off's static IR check on that limit in run R20, with ideal supplies at the TopMetal1 pins. That run's log gives the check's result and not the drop, which was 0.099% (base) and 0.071% (final) of the supply on the worst rail in release 1.0 (R17). Your grid's drop adds to this, so your own budget for the supply at the block's pins must leave room for the block's 3%.
 
-.. list-table:: Power of each revision, R17
+.. list-table:: Power of each revision
    :header-rows: 1
 
    * - Figure
@@ -665,31 +757,87 @@ The block keeps its static IR drop within 3% of the supply on each rail at the w
      - Run
    * - workload power
      - base
-     - 14.62 mW
+     - 14.62 mW (release 1.0)
      - sign-off's power check: final netlist with its extracted parasitics, the bench's workload run at 120 MHz
      - R17
    * - workload power
      - final
-     - 14.70 mW
+     - 14.70 mW (release 1.0)
      - as for the base revision
      - R17
    * - idle power, standard cells
      - base
-     - 1.527 mW, 13.1% of the workload's 11.667 mW
-     - ``make check-idle-power``: idle and workload runs of the bench on the routed netlist, typical corner, extracted parasitics, standard cells only, every pin annotated from the runs
-     - R17
+     - 1.601 mW, 13.9% of the workload's 11.553 mW
+     - ``make check-idle-power``: idle and workload runs of the bench on the routed netlist, typical corner, extracted parasitics, standard cells only, every pin annotated from the runs, decap and spare cells included
+     - R20
    * - idle power, standard cells
      - final
-     - 1.608 mW, 13.7% of the workload's 11.757 mW
+     - 1.680 mW, 14.2% of the workload's 11.803 mW
      - as for the base revision
-     - R17
+     - R20
 
 The idle figures assume that every reset is released. A held ``rst_tdec_n`` or register-domain reset keeps some root gates open (doc/plan.rst, Clock gating).
+
+Decap
+~~~~~
+
+The kit's decap cells (sg13g2_decap_8 and sg13g2_decap_4) fill the rows where they fit, and plain fill the rest, in the route stage's fill and in every refill of the antenna and ECO rounds, so each database carries its decap to the end. ``make report-decap`` counts them per region of the floorplan in the final database and gives their gate-oxide capacitance from the kit's device parameters.
+
+.. list-table:: Decap in the final databases, R20 (make report-decap)
+   :header-rows: 1
+
+   * - Region
+     - Base, cells
+     - Base, pF
+     - Final, cells
+     - Final, pF
+   * - ACS strip
+     - 8,206
+     - 346.7
+     - 7,265
+     - 302.6
+   * - C1
+     - 12,103
+     - 541.7
+     - 8,925
+     - 383.7
+   * - lower gap
+     - 519
+     - 21.2
+     - 536
+     - 22.0
+   * - north gap
+     - 1,118
+     - 49.1
+     - 760
+     - 31.8
+   * - row-2 gap
+     - 3,117
+     - 148.3
+     - 3,131
+     - 149.0
+   * - south-east
+     - 11,648
+     - 505.8
+     - 7,860
+     - 325.5
+   * - outside the regions
+     - 0
+     - 0.0
+     - 0
+     - 0.0
+   * - total
+     - 36,711
+     - 1612.7
+     - 28,477
+     - 1214.6
+
+Plain fill takes 19,082 cells in the base revision and 20,740 in the final one. The idle figures above count the decap's leakage, and ``make check-idle-power`` passes on both revisions with 13.9% (base) and 14.2% (final) against the limit of 15% (R20).
 
 Final revision as a drop-in
 ---------------------------
 
-``make check-lef-pins`` compares the two revisions' abstracts and finds the same outline (SIZE 1836.48 BY 1232.28) and all 383 PIN sections identical, the supply pins included (R17). You can therefore swap the final revision into the base revision's place without moving a wire. Its timing is not the same, though. Read its own models and SDC, and balance its clocks to its own insertion delays. Those of clk_core and clk_reg are about 0.19 ns longer at the slow corner (clk_core 3.001 against 2.815 ns). The base revision's skew allowance between clk_core and clk_reg is the tighter one (0.054 ns later at the fast corner), and the final revision's covers it.
+``make check-lef-pins`` compares the two revisions' abstracts and finds the same outline (SIZE 1836.48 BY 1232.28) and all 383 PIN sections identical, the supply pins included (R20's abstracts). You can therefore swap the final revision into the base revision's place without moving a wire. The comparison leaves the antenna statements out, and they differ on 861 pin statements, because the cells and wires behind the pins differ, so check antennas with the LEF of the revision that you build. Its timing is not the same either. Read its own models and SDC, and balance its clocks to its own insertion delays. At the slow corner its clk_core insertion delay is 0.10 ns longer (3.122 against 3.018 ns) and its clk_reg 0.06 ns longer (3.566 against 3.505 ns). The base revision's skew allowance between clk_core and clk_reg is the tighter one (0.218 ns later at the fast corner), and the other revision's covers it.
 
 Checks of the views
 -------------------
@@ -702,27 +850,27 @@ Checks of the views
      - Result
    * - ``make check-lef-pins``
      - outline and PIN sections of the two abstracts, compared as the database pin comparison does
-     - pass, 383 pins identical (R17)
+     - pass, 383 pins identical (R20's abstracts)
    * - ``make REV=base check-port-budgets`` (and final)
      - every port of both models against its budget, as above
-     - pass, 564 checks on 70 port classes at each corner of each revision (R17)
+     - pass, 564 checks on 70 port classes at each corner of each revision (R20)
    * - ``make REV=base check-views-read`` (and final)
      - the LEF read by OpenROAD, with the antenna area of every signal pin; each Liberty model read by OpenSTA and Yosys; each integration SDC read by OpenSTA with the netlist and each corner's extraction, its worst slacks against those of the session that wrote the model of that mode and corner; each chip-top SDC read with the model of its own mode and corner, every port's slack against the netlist's (see Chip-top budgets); and it prints the hold of every input and the skew window of clk_core and clk_reg
-     - pass on the base revision, second ECO round of a rebuild of release 1.0: no reader gives a warning or error, every signal pin carries its antenna area, and every model agrees with the netlist as above. The final revision was not run with this check yet.
+     - pass on both revisions (R20): no reader gives a warning or error, every signal pin carries its antenna area (381 pins), and every model agrees with the netlist as above
    * - ``make check-lef-pins-bad``, ``check-port-budgets-bad``, ``check-views-read-bad``
      - each check on a broken copy: dci_valid moved to Metal4, a setup of 6 ns on demap_data[0], clk_core on Metal9
      - each fails on the broken item, as it must (R11)
    * - ``make REV=base check-views-read-bad-antenna``, ``check-views-read-bad-corner``
      - the views check on a copy of the abstract without its antenna statements, and on a copy whose fast functional chip-top SDC is the slow one
-     - each fails on the broken item: the inputs without ANTENNAGATEAREA and the outputs without ANTENNADIFFAREA, and the fast corner's input hold 1.889 ns too high (base revision, second ECO round of a rebuild of release 1.0)
+     - each fails on the broken item, on copies of the R20 views of both revisions: the 212 inputs without ANTENNAGATEAREA and the 169 outputs without ANTENNADIFFAREA, and the fast corner's input hold 1.996 ns (base) and 2.030 ns (final) too high
 
 A warning that a reader prints fails ``make check-views-read`` unless the check's own list names it with a reason. The list is empty, because no reader prints a warning on these views.
 
 Open items
 ----------
 
-- With no input driver, the base revision's ``demap_last`` misses hold by 0.078 ns at the slow corner (see Constraints). Sign-off, with the constraints' sg13g2_buf_4, passes it with 0.150 ns. Your driver must cover the difference.
 - The timing models leave out the block's derates and uncertainty, give each output the delay of its longest path, and have no power data.
 - The integration SDC names register pins inside the block, so it applies with the netlist. The chip-top SDCs apply with a timing model alone, one for each mode and corner.
 - The metal areas at the pins leave out the router's small patches and assume each layer's default width. A checker that does not read ``ANTENNAPARTIALMETALAREA`` misses the block's own wire on the pin's net (see Antennas at the pins).
-- All views here come from the R17 databases. They will be built again with any new layout, and every figure above changes with them.
+- The workload power and the worst-rail IR drop above are those of release 1.0 (R17). Sign-off's power and static IR checks passed on both revisions in run R20, but its log gives no figure, so they are to be read again from the 1.1 sign-off.
+- All views here come from the R20 databases. They will be built again with any new layout, and every figure above changes with them.

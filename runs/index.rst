@@ -300,7 +300,7 @@ Each run that decided something has a record in this folder. Figures are from th
    * - R18
      - 4a8ca72, lanes restarted on c74353b
      - base
-     - ECO rounds (running when recorded)
+     - second ECO round, stopped; R20 takes its route database
      - -0.936 after the first ECO round
      - -3.718
      - +0.063
@@ -320,12 +320,32 @@ Each run that decided something has a record in this folder. Figures are from th
    * - R19
      - 2cf4995, ECO count of c74353b
      - final
-     - ECO rounds (running when recorded)
+     - finish, views and checks; R20 takes its route database
      - +0.241 after the second ECO round
      - 0
      - +0.041
      - 0
      - 0
      - 725,016 + 17,375 spares
+   * - R20
+     - 846a037 (R18 and R19 databases to route kept)
+     - base
+     - release 1.1: ECO rounds, finish, views, sign-off
+     - +0.209 after the ECO rounds
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 644,616 + 17,832 spares
+   * - R20
+     - 846a037
+     - final
+     - release 1.1: ECO rounds, finish, views, sign-off
+     - +0.338 after the ECO rounds
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 725,016 + 17,375 spares
 
-Records: r01_acs_sizing.rst (R01, R02), r03_plan_outline.rst, r04_resized_outline.rst, r05_pcfich_register.rst, r06_final_placed.rst, r07_routed_base.rst, signoff_base.rst, r08_base_routed.rst, r09_final_routed.rst, r10_eco.rst, signoff_r10.rst, r11_eco_rc.rst, signoff_r11.rst, r12_idle_clock.rst, r13_rc_estimate.rst, r14_timing_correlation.rst, r15_idle_rebuild.rst, r17_release.rst (R16, R17), r18_release.rst (R18, R19).
+Records: r01_acs_sizing.rst (R01, R02), r03_plan_outline.rst, r04_resized_outline.rst, r05_pcfich_register.rst, r06_final_placed.rst, r07_routed_base.rst, signoff_base.rst, r08_base_routed.rst, r09_final_routed.rst, r10_eco.rst, signoff_r10.rst, r11_eco_rc.rst, signoff_r11.rst, r12_idle_clock.rst, r13_rc_estimate.rst, r14_timing_correlation.rst, r15_idle_rebuild.rst, r17_release.rst (R16, R17), r18_release.rst (R18, R19), r20_release.rst (R20, release 1.1).

@@ -1,0 +1,146 @@
+R20: release 1.1
+================
+
+R20 is ``make -k signoff`` on a clean clone of commit 846a037, started at 14:05 UTC on 2026-12-24. Its build folder was seeded with the stage databases and content stamps of R18 (base revision, synthesis to route) and R19 (final revision, synthesis to route), and no ECO, finish or views output. Synthesis, floorplan, scan and power grid printed "inputs unchanged". Placement ran again in both revisions, because flow/place.tcl had changed since R18 (the final revision's overflow target), and wrote a 4_place.odb byte for byte equal to R18's (base) and R19's (final). The tree and route stages then printed "inputs unchanged" and kept their databases. Every ECO round, the finish stage, the views, the project's checks and ``signoff run --record`` ran anew in R20. ``make signoff`` has therefore not been timed from an empty build folder in release 1.1; R18's record gives the earlier stages' times.
+
+The final revision's ECO rounds changed exactly what they changed in R19, so its layout is R19's.
+
+Base revision's setup miss
+--------------------------
+
+In R18 the base revision missed setup by 0.535 ns after routing on ``u_reg_buffer.cfi0[*]`` and ``cfi1[*]``. The path runs from ``u_pcfich_correlator.beat_held`` through about 30 gates to the four registers, and two stages on it took 2 ns between them at the slow corner:
+
+::
+
+    Fanout   Cap    Slew   Delay    Time
+         1  0.094  1.264   1.049   3.753 ^ _42442_/Y (sg13g2_nor4_2)
+         1  0.064  1.164   0.988   6.701 v _42628_/Y (sg13g2_nand4_1)
+
+Each is the strongest cell of its function and drives one load over a long wire. The first ECO round's setup repair answered with a chain of 27 sg13g2_buf_1 on the path, estimated -0.007 ns, and read -0.936 ns once extracted. The ECO stage now puts an sg13g2_buf_4 beside every logic gate on a failing setup path whose output slew exceeds 0.6 ns, before setup repair. On R18's route database it buffered exactly these two nets, and the round ended at +0.183 ns extracted with 19 changed cells. A probe of the round with setup repair kept to sizing (``-skip_buffering``) had read -0.603 ns extracted. The final revision has no failing path at the start of any round, so the step changes nothing there.
+
+ECO rounds
+----------
+
+.. list-table:: Setup and hold WNS (ns), extracted, slow and fast corners together; rounds 1 to 3 time the functional mode with the repair margins, round 4 the shift mode
+   :header-rows: 1
+
+   * - Database
+     - Base
+     - Final
+   * - routed
+     - -0.535 / -0.004
+     - +0.237 / -0.059
+   * - after round 1
+     - +0.183 / +0.063
+     - +0.241 / +0.041
+   * - after round 2
+     - +0.184 / +0.062
+     - +0.241 / +0.041
+   * - after round 3
+     - +0.210 / +0.062
+     - +0.338 / +0.041
+   * - after round 4 (shift mode)
+     - +0.409 / +0.062
+     - +0.694 / +0.041
+   * - after the pin round (functional mode)
+     - +0.209 / +0.062
+     - +0.338 / +0.052
+
+.. list-table:: Changes by kind in each round (base / final)
+   :header-rows: 1
+
+   * - Kind
+     - Round 1
+     - Round 2
+     - Round 3
+     - Round 4
+     - Pin round
+   * - tie cells
+     - 2 / 2
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+   * - hold buffers
+     - 1 / 8
+     - 1 / 0
+     - 0 / 0
+     - 0 / 0
+     - 1 / 15
+   * - setup buffers
+     - 15 / 5
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+   * - resized cells
+     - 1 / 1
+     - 0 / 0
+     - 0 / 1
+     - 0 / 0
+     - 0 / 0
+   * - clock balance
+     - 0 / 2
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+   * - removed
+     - 1 / 1
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+   * - changed or new cells
+     - 19 / 18
+     - 1 / 0
+     - 0 / 1
+     - 0 / 0
+     - 1 / 15
+
+The base revision's 15 setup buffers of round 1 are 13 of design repair and the 2 drive buffers above. Release 1.0's first round changed 1,145 (base) and 1,148 (final) cells. No net is over a fanout of eight in any round.
+
+Project's checks
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base
+     - Final
+   * - make check-floorplan (spares' reach, utilization with spares)
+     - pass, 146.2 um, 48.7%
+     - pass, 142.4 um, 54.6%
+   * - make list-spares on the final database (groups, spares, ties; farthest standard cell)
+     - 78, 1,014, 312; 157.0 um (clkbuf_3_1_0_clk_dematch_regs)
+     - 76, 988, 304; 177.9 um (clkbuf_4_2__f__02898_)
+   * - make report-decap on the final database (decap, plain fill, capacitance)
+     - 36,711, 19,082, 1,612.7 pF
+     - 28,477, 20,740, 1,214.6 pF
+   * - make check-idle-power (idle against workload, standard cells and decap)
+     - 1.601 against 11.553 mW, 13.9%
+     - 1.680 against 11.803 mW, 14.2%
+   * - make check-scan
+     - 6,068 scan flops on 8 chains, 78 spare flops apart, pass
+     - 6,951 scan flops on 8 chains, 76 spare flops apart, pass
+   * - make check-clocks, slow corner (clk_reg offset, SRAM clock lead)
+     - -0.002 ns, 0.717 to 0.842 ns
+     - +0.028 ns, 0.545 to 0.725 ns
+   * - make check-gating
+     - 98.6%
+     - 98.7%
+   * - make check-port-budgets
+     - pass, 564 checks
+     - pass, 564 checks
+   * - make check-views-read: worst input hold with no driver, slow and fast
+     - +0.577 and +0.185 ns (sf_sfn[4])
+     - +0.503 (demap_valid) and +0.254 ns (sf_sfn[2])
+   * - make check-views-read: clk_reg later / earlier than clk_core at the pins, slow and fast
+     - 0.576 / 1.248 and 0.218 / 0.402 ns
+     - 0.684 / 1.059 and 0.279 / 0.341 ns
+   * - antenna areas on the LEF pins
+     - 381 signal pins, gate area on 212, diffusion area on 169
+     - the same
+
+Every placed standard cell lies within 150 um of a spare group. On the final databases a few clock-tree buffers that the tree stage added in and beside the row-2 gap lie farther, up to 157.0 um (base) and 177.9 um (final). ``make check-floorplan`` judges the placed database only, so it does not see them, and this stays open.
