@@ -745,7 +745,7 @@ Power
 
 The block's grid has Metal1 rails, horizontal Metal5 straps (1.6 um, every 45.36 um) and the vertical TopMetal1 straps of the supply pins, in VDD and VSS pairs every 80 um. The SRAMs' supply pins are crossed by Metal5 stripes every 28 um, joined to TopMetal1. You join the TopMetal1 straps from your TopMetal2 grid. Feed every strap, with vias along its length, so that the block's drop is what its sign-off measured.
 
-The block keeps its static IR drop within 3% of the supply on each rail at the workload's power, and both revisions passed sign-off's static IR check on that limit in run R20, with ideal supplies at the TopMetal1 pins. That run's log gives the check's result and not the drop, which was 0.099% (base) and 0.071% (final) of the supply on the worst rail in release 1.0 (R17). Your grid's drop adds to this, so your own budget for the supply at the block's pins must leave room for the block's 3%.
+The block keeps its static IR drop within 3% of the supply on each rail at the workload's power, and both revisions passed sign-off's static IR check on that limit in run R20, with ideal supplies at the TopMetal1 pins. The worst rail is VDD in both, with 0.809 mV (0.067% of 1.2 V, base) and 0.815 mV (0.068%, final), from the static analysis of the sign-off run's own output. Release 1.0 gave 0.099% and 0.071% (R17). Your grid's drop adds to this, so your own budget for the supply at the block's pins must leave room for the block's 3%.
 
 .. list-table:: Power of each revision
    :header-rows: 1
@@ -757,14 +757,14 @@ The block keeps its static IR drop within 3% of the supply on each rail at the w
      - Run
    * - workload power
      - base
-     - 14.62 mW (release 1.0)
+     - 14.50 mW
      - sign-off's power check: final netlist with its extracted parasitics, the bench's workload run at 120 MHz
-     - R17
+     - R20
    * - workload power
      - final
-     - 14.70 mW (release 1.0)
+     - 14.75 mW
      - as for the base revision
-     - R17
+     - R20
    * - idle power, standard cells
      - base
      - 1.601 mW, 13.9% of the workload's 11.553 mW
@@ -872,5 +872,4 @@ Open items
 - The timing models leave out the block's derates and uncertainty, give each output the delay of its longest path, and have no power data.
 - The integration SDC names register pins inside the block, so it applies with the netlist. The chip-top SDCs apply with a timing model alone, one for each mode and corner.
 - The metal areas at the pins leave out the router's small patches and assume each layer's default width. A checker that does not read ``ANTENNAPARTIALMETALAREA`` misses the block's own wire on the pin's net (see Antennas at the pins).
-- The workload power and the worst-rail IR drop above are those of release 1.0 (R17). Sign-off's power and static IR checks passed on both revisions in run R20, but its log gives no figure, so they are to be read again from the 1.1 sign-off.
 - All views here come from the R20 databases. They will be built again with any new layout, and every figure above changes with them.

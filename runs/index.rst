@@ -330,7 +330,7 @@ Each run that decided something has a record in this folder. Figures are from th
    * - R20
      - 846a037 (R18 and R19 databases to route kept)
      - base
-     - release 1.1: ECO rounds, finish, views, sign-off
+     - release 1.1: ECO rounds, finish, views, signoff run --record
      - +0.209 after the ECO rounds
      - 0
      - +0.062
@@ -340,7 +340,7 @@ Each run that decided something has a record in this folder. Figures are from th
    * - R20
      - 846a037
      - final
-     - release 1.1: ECO rounds, finish, views, sign-off
+     - release 1.1: ECO rounds, finish, views, signoff run --record
      - +0.338 after the ECO rounds
      - 0
      - +0.052

@@ -3,7 +3,7 @@ R18 and R19: rebuild of both revisions for release 1.1
 
 Both runs rebuild the revisions from synthesis with the changes of release 1.1. The gold-sequence generators of the PBCH combiner and the PCFICH correlator are flattened before mapping. Tie nets are shared out at placement, spare groups and decap are added, and the repair sessions time inputs without their driver and 0.15 ns of skew between clk_core and clk_reg. The ECO rounds count their changes by kind, and the hand-off views gain shift-mode models, chip-top budgets and antenna data. R18 is ``make signoff`` on a clean clone with an empty build folder. Its final revision failed global routing, and R19 rebuilds that revision alone, with ``make -k signoff-final`` on a clean clone of the fix.
 
-This record was written while both runs were still going. It gives what they had reached when it landed. Run R20 (r20_release.rst) took both route databases, ran the ECO rounds again with the fix of the base revision's setup miss, and released 1.1 from them.
+This record was written while both runs were still going. It gives what they had reached when it landed. Run R20 (r20_release.rst) took both route databases, ran the ECO rounds again with the fix of the base revision's setup miss, and built release 1.1 from them.
 
 Starts that stopped
 -------------------

@@ -144,3 +144,53 @@ Project's checks
      - the same
 
 Every placed standard cell lies within 150 um of a spare group. On the final databases a few clock-tree buffers that the tree stage added in and beside the row-2 gap lie farther, up to 157.0 um (base) and 177.9 um (final). ``make check-floorplan`` judges the placed database only, so it does not see them, and this stays open.
+
+Sign-off
+--------
+
+``make signoff`` runs ``signoff run --record`` (``signoff`` 1.6d, 3 jobs) on each revision after its views. Both runs compared the built views with release 1.0's in abstract/ and so failed the rebuilt check, as in R17. The base revision also failed the clock slew limit at one flop. Every other check passed:
+
+::
+
+    SIGNOFF FAIL vistula_final (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, levels, faults, record
+    SIGNOFF FAIL vistula_base (not signed off): 28 passed; failed: clocks, rebuilt; not applicable: frozen, levels, faults, record
+    FAIL  clocks       20 of 22 items passed, 1087 s
+            fail slew/func/typ_1p20V_25C: 156.75 ps (at most 150), u_crc_rnti_match.result_pbch$_DFFE_PN0P_/CLK; 1 of 6068 pins over
+
+``make views-commit`` then copied R20's LEF and Liberty views, the shift-mode models included, to abstract/, and ``signoff run --only rebuilt`` passed on both revisions (5 of 5 items each, own output folders). ``signoff run --release -j 8`` was started on the final revision at 16:12 UTC, with signoff/pending empty, and had passed lock, rebuilt, design and the checks up to routing and ir when this was recorded; it had not ended. The base revision's was not started, because its record run failed the clock check below.
+
+.. list-table:: Sign-off figures (runs/signoff.csv as R20 recorded it)
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final
+   * - setup slack, all modes and corners
+     - +0.209 ns
+     - +0.338 ns
+   * - hold slack
+     - +0.062 ns
+     - +0.052 ns
+   * - workload power
+     - 14.50 mW
+     - 14.75 mW
+   * - worst static IR drop (VDD)
+     - 0.809 mV, 0.067%
+     - 0.815 mV, 0.068%
+   * - cells of the flat netlist (synth_cells)
+     - 35,509
+     - 39,252
+   * - cell area, spares and decap included
+     - 827,129 um2
+     - 927,804 um2
+   * - mutants, all and control
+     - 30 of 30, 18 of 20
+     - 30 of 30, 18 of 20
+   * - coverage by the design's own bench, lines and branches
+     - 99.5%, 98.2%
+     - 99.5%, 98.2%
+
+Base revision's clock slew
+--------------------------
+
+Sign-off's clock check fails the base revision at one clock pin of 6,068: ``u_crc_rnti_match.result_pbch`` sees 156.75 ps of clock slew at the typical corner, against 150 ps. Its leaf net, ``clknet_4_15_0_clk_viterbi_regs``, runs 656 um east from its sg13g2_buf_16 at x 879 um, over three sg13g2_buf_16 of the next level, an sg13g2_inv_16 load and two more flops, to this flop at x 1,535 um, the far end. The net is the tree stage's and is the same in R18's route database, which R20 kept. Neither the repair steps nor the ECO rounds time clock slew at the typical corner. A buffer beside the flop or a move of its clock pin to the nearer leaf ``clkbuf_leaf_73_clk_viterbi_regs`` (x 1,469 um), in an ECO round on the routed database, is the fix. It had not been run when this was recorded, and the miss stands in signoff/pending.
