@@ -338,7 +338,7 @@ Each run that decided something has a record in this folder. Figures are from th
      - 0
      - 644,616 + 17,832 spares
    * - R20
-     - 846a037
+     - 846a037, SIGNOFF PASS (--release)
      - final
      - release 1.1: ECO rounds, finish, views, signoff run --record
      - +0.338 after the ECO rounds

@@ -157,7 +157,15 @@ Sign-off
     FAIL  clocks       20 of 22 items passed, 1087 s
             fail slew/func/typ_1p20V_25C: 156.75 ps (at most 150), u_crc_rnti_match.result_pbch$_DFFE_PN0P_/CLK; 1 of 6068 pins over
 
-``make views-commit`` then copied R20's LEF and Liberty views, the shift-mode models included, to abstract/, and ``signoff run --only rebuilt`` passed on both revisions (5 of 5 items each, own output folders). ``signoff run --release -j 8`` was started on the final revision at 16:12 UTC, with signoff/pending empty, and had passed lock, rebuilt, design and the checks up to routing and ir when this was recorded; it had not ended. The base revision's was not started, because its record run failed the clock check below.
+``make views-commit`` then copied R20's LEF and Liberty views, the shift-mode models included, to abstract/, and ``signoff run --only rebuilt`` passed on both revisions (5 of 5 items each, own output folders). ``signoff run --release -j 8`` on the final revision, started at 16:12 UTC with signoff/pending empty, signed it off:
+
+::
+
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS vistula_final: 31 passed; not applicable: frozen, levels, faults
+
+The base revision's release run was not started, because its record run failed the clock check below, which signoff/pending now lists.
 
 .. list-table:: Sign-off figures (runs/signoff.csv as R20 recorded it)
    :header-rows: 1

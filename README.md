@@ -6,11 +6,11 @@ Vistula-PDCCH is the LTE eMBMS and 5G broadcast control-region decoder and MCH e
 
 ## Targets and results
 
-The table gives release 1.1, run R20: `make -k signoff` on a clean clone of commit 846a037, whose build folder kept the synthesis, placement, tree and route databases of runs R18 and R19 by their content stamps, with `signoff run --record` (`signoff` 1.6d) on each revision, then `make views-commit`. runs/r20_release.rst is the record, and runs/index.rst lists every run. Release 1.0 (run R17, commit ac76ab9) stays buildable from its commit, and its table follows this one.
+The table gives release 1.1, run R20: `make -k signoff` on a clean clone of commit 846a037, whose build folder kept the synthesis, placement, tree and route databases of runs R18 and R19 by their content stamps, with `signoff run --record` (`signoff` 1.6d) on each revision, then `make views-commit` and `signoff run --release` on the final revision. runs/r20_release.rst is the record, and runs/index.rst lists every run. Release 1.0 (run R17, commit ac76ab9) stays buildable from its commit, and its table follows this one.
 
 | Target | Limit | Base | Final | Source | State |
 |---|---|---|---|---|---|
-| sign-off verdict, release bars | SIGNOFF PASS | FAIL on clocks (one clock pin's slew, see Status); 28 other checks pass | all 29 other checks pass with `--record`; `--release` had not ended at landing | R20, `signoff run --record` | open |
+| sign-off verdict, release bars | SIGNOFF PASS | FAIL on clocks (one clock pin's slew, see Status); 28 other checks pass | SIGNOFF PASS, 31 checks, `signoff run --release` | R20 | met in the final revision; base open |
 | setup, all modes and corners, extracted | 0 ns, 250 ps uncertainty, 5% derates | +0.209 ns | +0.338 ns | R20 sign-off | met |
 | hold | 0 ns, 50 ps uncertainty | +0.062 ns | +0.052 ns | R20 sign-off | met |
 | slew, capacitance, fanout; DRC, LVS, routing, antennas; IR drop; equivalence, crossings, gate-level bench | pass | pass except clock slew 156.75 ps against 150 at one flop (typical corner); IR 0.067% (0.809 mV, VDD) | pass; IR 0.068% (0.815 mV, VDD) | R20 sign-off | met in the final revision; base open |
@@ -37,7 +37,7 @@ The logic-cell figure is the plan's count of mapped cells without buffers and ti
 
 Closed: release 1.0, both revisions signed off on the layouts of run R17 (commit ac76ab9, table below).
 
-Release 1.1 (run R20) is built and checked but not signed off. The final revision passed every check of `signoff run --record` but the comparison with the views that abstract/ held before R20, which passes on the committed views (`--only rebuilt`); its `signoff run --release` had not ended when this landed, and the base revision's was not started. The base revision misses one item, below. What it adds:
+Release 1.1 (run R20): the final revision is signed off (`signoff run --release`: SIGNOFF PASS, 31 checks passed, the record within 2%). The base revision is built and checked but misses one sign-off item, below, so its release run was not started and release 1.1 is not complete. What it adds:
 - Spare cells: 78 groups of 13 cells in the base revision (1,014 spare cells, 312 tie cells) and 76 in the final one (988, 304), made at placement after the chains are stitched, with every placed standard cell within 150 um of a group (146.2 and 142.4 um). The place stage's check_setup, `make check-scan` and `make check-floorplan` list them apart, and `make check-floorplan-spares-bad` fails on a copy without one region's groups. `make list-spares` gives each spare's master and place for a metal-only change.
 - Decap ahead of plain fill in every fill and refill: 36,711 decap cells (1,612.7 pF) in the base revision's final database and 28,477 (1,214.6 pF) in the final one, `make report-decap`. Their leakage is counted by `make check-idle-power`: 13.9% (base) and 14.2% (final) of the workload's power.
 - Repair margins for inputs without their driver (0.2 ns of hold) and for skew between clk_core and clk_reg (0.2 ns of uncertainty), in the repair steps only. From the views with no input driver, the worst input hold is +0.185 ns (base) and +0.254 ns (final) at the fast corner, and clk_reg may be 0.218 ns later or 0.402 ns earlier than clk_core at the pins (base, fast corner, the tighter revision).
@@ -48,7 +48,7 @@ Release 1.1 (run R20) is built and checked but not signed off. The final revisio
 
 Open and weak points, plainly:
 - Base revision: sign-off's clock check fails one of 6,068 clock pins, `u_crc_rnti_match.result_pbch` at 156.75 ps of slew against 150 ps (typical corner), at the far end of a 656 um leaf net of the tree stage. It stands in signoff/pending. The fix is an ECO round on the routed database (a buffer by the flop, or its clock pin moved to the nearer leaf), then views and sign-off again.
-- Neither revision has a `signoff run --release` verdict on the 1.1 layouts yet; release 1.0 stays the signed-off release.
+- The base revision has no `signoff run --release` verdict on its 1.1 layout; release 1.0 stays its signed-off release.
 - On the final databases, clock-tree buffers lie up to 157.0 um (base, clkbuf_3_1_0_clk_dematch_regs) and 177.9 um (final, clkbuf_4_2__f__02898_) from the nearest spare group, in the row-2 gap and beside it (`make list-spares`). `make check-floorplan` judges the reach on the placed database only, where it is within 150 um.
 - `make signoff` of release 1.1 has not run from an empty build folder: R20 kept the synthesis, placement, tree and route databases of R18 and R19 by their content stamps (placement ran again and gave byte-identical databases). The ECO rounds, finish, views, checks and sign-off ran in R20.
 - The timing models and chip-top budgets leave out the constraints' derates, as write_timing_model does, and give each output one delay.
