@@ -69,6 +69,10 @@ route: cts
 # any other repair, and aims setup at a margin that covers the estimates of the touched nets. The
 # fourth does the same in the shift mode, and the fifth mends only the last slew and capacitance
 # misses.
+# Clock pins over this slew at the typical corner get a buffer in the last ECO round (sign-off's
+# limit is 0.150 ns)
+CLOCK_SLEW := CLOCK_SLEW_TARGET=0.130
+
 eco: route
 	$(call stage,eco,flow/setup.tcl flow/rc.tcl flow/eco_prepare.tcl flow/extract.tcl flow/eco.tcl flow/ties.tcl flow/eco_common.tcl flow/eco_route.tcl flow/clock_split.tcl flow/clock_balance.tcl constraints/func.sdc $(BUILD)/6_route.odb,\
 	    $(RUN_OPENROAD) flow/eco_prepare.tcl && ECO_IN=6_eco_start ECO_OUT=6_eco1 ECO_BALANCE=1 $(RUN_OPENROAD) flow/eco.tcl)
@@ -78,8 +82,10 @@ eco: route
 	    ECO_IN=6_eco2 ECO_OUT=6_eco3 ECO_NAME=eco3 ECO_DRIVERS_FIRST=1 ECO_SETUP_MARGIN=0.3 $(RUN_OPENROAD) flow/eco.tcl)
 	$(call stage,eco4,flow/setup.tcl flow/rc.tcl flow/extract.tcl flow/eco.tcl flow/ties.tcl flow/eco_common.tcl flow/eco_route.tcl flow/clock_split.tcl flow/clock_balance.tcl constraints/shift.sdc $(BUILD)/6_eco3.odb,\
 	    ECO_IN=6_eco3 ECO_OUT=6_eco4 ECO_NAME=eco4 ECO_MODE=shift ECO_DRIVERS_FIRST=1 ECO_SETUP_MARGIN=0.3 $(RUN_OPENROAD) flow/eco.tcl)
-	$(call stage,eco5,flow/setup.tcl flow/rc.tcl flow/extract.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_pins.tcl constraints/func.sdc $(BUILD)/6_eco4.odb,\
-	    ECO_IN=6_eco4 ECO_OUT=6_eco $(RUN_OPENROAD) flow/eco_pins.tcl)
+	$(call stage,eco5,flow/setup.tcl flow/rc.tcl flow/extract.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_pins.tcl flow/clock_slew.tcl constraints/func.sdc $(BUILD)/6_eco4.odb,\
+	    $(CLOCK_SLEW) CLOCK_SLEW_DB=6_eco4 $(RUN_OPENROAD) flow/clock_slew.tcl && \
+	    ECO_IN=6_eco4 ECO_OUT=6_eco $(RUN_OPENROAD) flow/eco_pins.tcl && \
+	    $(CLOCK_SLEW) CLOCK_SLEW_DB=6_eco $(RUN_OPENROAD) flow/clock_slew.tcl)
 	$(call stage,eco-report,flow/setup.tcl flow/rc.tcl flow/report_stage.tcl constraints/func.sdc constraints/shift.sdc $(BUILD)/6_eco.odb $(BUILD)/6_eco_slow.spef $(BUILD)/6_eco_fast.spef,\
 	    export STAGE=eco; $(STAGE_REPORTS); cat $(BUILD)/reports/eco_*_summary.rpt)
 

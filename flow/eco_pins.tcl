@@ -90,6 +90,45 @@ foreach inst $swaps {
 }
 puts $summary "drivers strengthened or buffered: $fixes"
 
+# Buffer each clock pin over the typical-corner slew target
+# flow/clock_slew.tcl lists them from this round's input at the typical corner. Each gets its own
+# sg13g2_buf_2 beside it: the tree net keeps its wire, and the pin sees the buffer's sharp edge. The
+# clock arrives there one small buffer later, which brings such a pin, hung on an upper level of the
+# tree with leaf buffers, nearer the leaves' arrival; hold is repaired below with the rest.
+# The rounds count these buffers as slew buffers.
+set clock_slew_list $reports/${eco_in}_clock_slew.rpt
+if {![file exists $clock_slew_list]} {
+    stage_fail "no clock slew list $clock_slew_list (flow/clock_slew.tcl)"
+}
+set channel [open $clock_slew_list]
+set clock_slew_lines [split [read $channel] \n]
+close $channel
+set clock_buffers 0
+foreach line $clock_slew_lines {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {![regexp {^([\d.]+) (\S+)$} $line -> slew pin_name]} {
+        stage_fail "unparsed line in $clock_slew_list: $line"
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+        stage_fail "clock pin $pin_name not found"
+    }
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
+        -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+        -buffer_name eco_clock_slew_buffer_$clock_buffers -net_name eco_clock_slew_net_$clock_buffers
+    # insert_buffer may append a number to the net name, so the new net is found from the pin
+    set new_net [[sta::sta_to_db_pin $pin] getNet]
+    if {$new_net eq "NULL" || ![string match eco_clock_slew_net_* [$new_net getName]]} {
+        stage_fail "no new net at clock pin $pin_name after its buffer"
+    }
+    $new_net setSigType CLOCK
+    puts "eco: clock pin $pin_name at $slew ns of typical slew gets a buffer"
+    incr clock_buffers
+}
+puts $summary "clock pins buffered for slew at the typical corner: $clock_buffers"
+incr fixes $clock_buffers
+
 # Estimate the new and changed nets and read the extraction again for the others, as the resizer
 # stops on a mix of estimated, extracted and new unannotated nets (EST-0104, run R16)
 if {$fixes > 0} {
