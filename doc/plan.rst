@@ -378,6 +378,8 @@ The repair steps of the flow (clock tree, global route and every ECO round) time
 
 Every ECO round first looks at the paths that miss setup on the extraction, and puts an sg13g2_buf_4 beside each logic gate on them whose output slew exceeds 0.6 ns at the slow corner, before the resizer's setup repair runs. Such a gate drives a long wire, often as the strongest cell of its function (NOR4, NAND4). In run R18 two of them cost the base revision's path from the PCFICH correlator to ``u_reg_buffer.cfi*`` about 2 ns, and setup repair answered with a chain of 27 unit buffers that extraction read 0.4 ns worse than the routed database. Registers, buffers and delay cells are left to the resizer.
 
+Sign-off holds the slew at every clock pin to 150 ps at the typical corner, which none of the repair steps times, as they load the slow and the fast corner. The last ECO round therefore starts with a session of its own at the typical corner (flow/clock_slew.tcl) that lists every clock pin over 130 ps on the round's input, and gives each listed pin an sg13g2_buf_2 beside it; the same session reports the worst pin again on the round's result. In run R20 the base revision's tree left ``u_crc_rnti_match.result_pbch`` at 156.75 ps, at the far end of a 656 um net of the tree's fourth level that also feeds two leaf buffers, and ``u_viterbi_engine.vd_cb_release`` on the same net at 140.3 ps. Both hang on that upper level beside leaf buffers, so the extra buffer moves their clock towards the leaves' arrival rather than away from it, and the round's hold repair runs after the change.
+
 Clock gating
 ------------
 
