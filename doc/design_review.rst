@@ -178,24 +178,24 @@ The plan of release 1.1 (spare cells, decap, integration margins at the pins, a 
      - Spare scan flops and a spare clock gate with a tied clock and scan enable stop the place stage, whose check_setup reports an unclocked register pin. They fail ``make check-scan``, which counts every scan flop against the chains, and ``make check-floorplan``, which traces every scan flop's SCE to ``scan_en``. Made before stitching, they would be stitched with a tied clock, and the shift simulation would fail.
      - high
      - The spares are made after stitching. The place stage's check_setup, ``make check-scan`` and ``make check-floorplan`` list the ``spare_*`` instances apart, with their count, and fail on anything else.
-     - place stage log (check_setup lists the spare flops' clock pins apart), ``make check-scan`` and ``make check-floorplan`` in runs R18 and R20
+     - place stage log (check_setup lists the spare flops' clock pins apart), ``make check-scan`` and ``make check-floorplan`` in runs R18, R20 and R21
    * - S2
      - One tie cell per group gives a tie net of about 29 loads. The ECO stage would split it, about four new cells a group, above its limit of about 100 changes in the first round, and its fanout count would find one net per group over 8. The plan's 1 to 2% also cannot meet its own distance rule: the 1.36 mm2 of core outside the SRAMs needs a pitch of at most 141 um, 68 groups or more.
      - high
      - One tie cell for every eight spare inputs or fewer. The distance rule, measured Manhattan from cell centre to group centre, is 150 um and sets the group count, about 2% of the logic cells.
-     - the floorplan check's spare report and ``make check-floorplan-spares-bad``; the first ECO round's changes by kind and its fanout count, runs R18 and R20
+     - the floorplan check's spare report and ``make check-floorplan-spares-bad``; the first ECO round's changes by kind and its fanout count, runs R18, R20 and R21
    * - S3
      - The kit's decap cells are CLASS CORE SPACER, so remove_fillers deletes them in route's antenna rounds and in every ECO round, and a refill with plain fill only would leave the signed-off layout without decap.
      - high
      - Every fill and refill, in the route stage and in each ECO round, puts the decap masters ahead of plain fill and checks that no site is left empty. The decap is reported from the final database.
-     - ``make report-decap`` on the final databases and ``make check-idle-power``, run R20
+     - ``make report-decap`` on the final databases and ``make check-idle-power``, runs R20 and R21
    * - S4
      - One chip-top SDC per mode, with budgets moved by insertion delays, holds one value per clock, but clk_core's insertion is 2.815 ns at the slow corner and 1.244 ns at the fast one (base), so a fast-corner hold check at the chip would be off by 1.57 ns.
      - medium
      - One chip-top SDC per mode and corner, each read by ``make check-views-read`` with the timing model of its own corner.
-     - ``make check-views-read`` at both corners in run R20 and ``make check-views-read-bad-corner``
+     - ``make check-views-read`` at both corners in runs R20 and R21 and ``make check-views-read-bad-corner``
    * - S5
      - The abstract LEF had no antenna statements, so the chip's router would join 383 pins with no gate or diffusion area behind them, and violations there would pass check_antennas.
      - medium
      - Every signal pin of both LEFs carries ANTENNAGATEAREA (inputs) or ANTENNADIFFAREA (outputs) from the cells at its port. ``make check-views-read`` checks them, and the integration notes say how the chip checks antennas at the pins.
-     - ``make check-views-read`` in run R20 and ``make check-views-read-bad-antenna``
+     - ``make check-views-read`` in runs R20 and R21 and ``make check-views-read-bad-antenna``

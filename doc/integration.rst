@@ -3,7 +3,7 @@ Vistula-PDCCH integration notes
 
 Vistula-PDCCH is one hard block, cell ``vistula_pdcch``, with a die of 1,836.48 x 1,232.28 um and seven SRAMs inside. You place it once per chip. It comes in two revisions, base and final, with the same outline and pins, so the final revision replaces the base one in place. The views and every figure taken from them are from run R20, release 1.1, which built both revisions with ``make signoff`` on a clean clone of commit 846a037. Its build folder held the stage databases of the release's earlier runs (R18 and R19). Placement was made again and came out byte for byte the same, and the clock tree and routing were kept, while the ECO rounds, the finish stage, the views and every check ran anew. Sign-off's verdict on each revision is given in the release record (runs/r20_release.rst). Where a figure of release 1.0 is kept for comparison, it is named as run R17. The figures change when the blocks are rebuilt, and the views are then written again from the new databases.
 
-The base revision's views in abstract/ are now those of run R22, which added two clock buffers to R20's base layout in the last ECO round (runs/r22_base_clock_slew.rst); the LEF is unchanged, and the Liberty models differ from R20's by fractions of a picosecond in the clock paths. The figures below remain R20's, except where these notes name R22. R22's checks of the base revision read: worst input hold with no driver +0.532 ns (slow) and +0.171 ns (fast), both at ``sf_sfn[2]``; clk_reg may be 0.576 ns later or 1.247 ns earlier than clk_core at the slow corner and 0.218 or 0.402 ns at the fast one; the clk_reg offset -0.002 ns (slow) and +0.042 ns (fast); 36,710 decap cells with 1,612.8 pF and 19,080 plain fill cells; idle power 13.9% (1.601 against 11.558 mW).
+Run R21 (release 1.1, commit 493ba2f) rebuilt both revisions with ``make signoff`` from an empty build folder and reproduced R20's final revision byte for byte, databases and views alike. For the base revision it reproduced run R22, which had added two clock buffers to R20's base layout in the last ECO round (runs/r22_base_clock_slew.rst). The LEF is unchanged by them, and the Liberty models differ from R20's by fractions of a picosecond in the clock paths. abstract/ holds R21's views. The figures below are R20's and hold for R21, except these of the base revision, where R21 (as R22) reads: worst input hold with no driver +0.532 ns (slow) and +0.171 ns (fast), both at ``sf_sfn[2]``; clk_reg may be 0.576 ns later or 1.247 ns earlier than clk_core at the slow corner and 0.218 or 0.402 ns at the fast one; the clk_reg offset -0.002 ns (slow) and +0.042 ns (fast); 36,710 decap cells with 1,612.8 pF and 19,080 plain fill cells; idle power 13.9% (1.601 against 11.558 mW); sign-off setup +0.210 ns and workload power 14.51 mW.
 
 Views
 -----

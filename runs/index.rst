@@ -357,5 +357,25 @@ Each run that decided something has a record in this folder. Figures are from th
      - 0
      - 0
      - 644,616 + 17,832 spares
+   * - R21
+     - b67a6c1, empty build folder; SIGNOFF PASS (--release) on the views of 493ba2f
+     - base
+     - release 1.1: make signoff from an empty build folder in 3 h 44 min (databases equal R22's); record run failed rebuilt only (abstract/ of b67a6c1)
+     - +0.210
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 644,616 + 17,832 spares
+   * - R21
+     - b67a6c1, empty build folder; SIGNOFF PASS (--release)
+     - final
+     - release 1.1: as base (databases equal R20's); record run SIGNOFF PASS
+     - +0.338
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 725,016 + 17,375 spares
 
-Records: r01_acs_sizing.rst (R01, R02), r03_plan_outline.rst, r04_resized_outline.rst, r05_pcfich_register.rst, r06_final_placed.rst, r07_routed_base.rst, signoff_base.rst, r08_base_routed.rst, r09_final_routed.rst, r10_eco.rst, signoff_r10.rst, r11_eco_rc.rst, signoff_r11.rst, r12_idle_clock.rst, r13_rc_estimate.rst, r14_timing_correlation.rst, r15_idle_rebuild.rst, r17_release.rst (R16, R17), r18_release.rst (R18, R19), r20_release.rst (R20, release 1.1), r22_base_clock_slew.rst (R22, release 1.1 of the base revision).
+Records: r01_acs_sizing.rst (R01, R02), r03_plan_outline.rst, r04_resized_outline.rst, r05_pcfich_register.rst, r06_final_placed.rst, r07_routed_base.rst, signoff_base.rst, r08_base_routed.rst, r09_final_routed.rst, r10_eco.rst, signoff_r10.rst, r11_eco_rc.rst, signoff_r11.rst, r12_idle_clock.rst, r13_rc_estimate.rst, r14_timing_correlation.rst, r15_idle_rebuild.rst, r17_release.rst (R16, R17), r18_release.rst (R18, R19), r20_release.rst (R20, release 1.1), r22_base_clock_slew.rst (R22, release 1.1 of the base revision), r21_release.rst (R21, release 1.1 from an empty build folder).

@@ -2,55 +2,54 @@
 
 Vistula-PDCCH is the LTE eMBMS and 5G broadcast control-region decoder and MCH extractor of a broadcast receiver modem, built as one flat hard block in IHP SG13G2 at 120 MHz with seven SRAMs. It takes soft REGs from the demapper and resolves the CFI from PCFICH. It searches the common and UE-specific search spaces with one tail-biting Viterbi decoder (32 add-compare-select units), and posts every DCI whose CRC matches a programmed RNTI. It also decodes PBCH, and parses MCH transport blocks into MTCH and MCCH SDUs on AXI4-Stream. It comes in two revisions with identical pins in one outline. The base revision is the first; the final revision adds SC-PTM reception (G-RNTI table, SC-RNTI and SC-MCCH occasions).
 
-![Routed base revision, run R22 (release 1.1)](runs/r22_routed_base.png)
+![Routed base revision, run R21 (release 1.1)](runs/r21_routed_base.png)
 
 ## Targets and results
 
-The table gives release 1.1. The final revision is run R20: `make -k signoff` on a clean clone of commit 846a037, whose build folder kept the synthesis, placement, tree and route databases of runs R18 and R19 by their content stamps, with `signoff run --record` (`signoff` 1.6d), then `make views-commit` and `signoff run --release`. The base revision is run R22: `make -k signoff-base` on a clone of commit b67a6c1 whose build folder was R20's base folder, so that only the last ECO round (now with a clock-slew step), the finish stage, the views, `signoff run --record` and the checks ran again, then `make views-commit REV=base` and `signoff run --release`. runs/r20_release.rst and runs/r22_base_clock_slew.rst are the records, and runs/index.rst lists every run. Release 1.0 (run R17, commit ac76ab9) stays buildable from its commit, and its table follows this one.
+The table gives release 1.1, commit 493ba2f, as run R21 built it: `make -k signoff` on a clean clone of commit b67a6c1 (whose flow 493ba2f keeps unchanged) with an empty build folder, `signoff` 1.6d, then `make views-commit` and `signoff run --release` on each revision. R21 reproduced byte for byte the databases and views of the earlier runs of this release, R20 (final revision) and R22 (base revision, with the clock-slew step of the last ECO round), whose views abstract/ holds. runs/r21_release.rst is the record, runs/r20_release.rst and runs/r22_base_clock_slew.rst tell how the release got there, and runs/index.rst lists every run. Release 1.0 (run R17, commit ac76ab9) stays buildable from its commit, and its table follows this one.
 
 | Target | Limit | Base | Final | Source | State |
 |---|---|---|---|---|---|
-| sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `signoff run --release` | SIGNOFF PASS, 31 checks, `signoff run --release` | R22 (base), R20 (final) | met |
-| setup, all modes and corners, extracted | 0 ns, 250 ps uncertainty, 5% derates | +0.210 ns | +0.338 ns | R22, R20 sign-off | met |
-| hold | 0 ns, 50 ps uncertainty | +0.062 ns | +0.052 ns | R22, R20 sign-off | met |
-| slew, capacitance, fanout; clock-pin slew; DRC, LVS, routing, antennas; IR drop; equivalence, crossings, gate-level bench | pass; clock slew 150 ps at the typical corner | pass; worst clock pin 118.7 ps; IR 0.067% (0.809 mV, VDD) | pass; worst clock pin 104.8 ps (read by flow/clock_slew.tcl's session on R20's database); IR 0.068% (0.815 mV, VDD) | R22, R20 sign-off | met |
-| workload power, sign-off | recorded | 14.51 mW | 14.75 mW | R22, R20 sign-off | recorded |
-| idle power, standard cells and decap, typical corner (make check-idle-power) | 15% of the workload's | 1.601 mW, 13.9% of 11.558 mW | 1.680 mW, 14.2% of 11.803 mW | R22, R20 | met |
-| input hold with no input driver, worst input, both modes (make check-views-read) | at least 0 ns at each corner | +0.532 ns slow, +0.171 ns fast (sf_sfn[2]) | +0.503 ns slow (demap_valid), +0.254 ns fast (sf_sfn[2]) | R22, R20 views | met |
-| skew window clk_reg against clk_core at the pins, from the views | 0.15 ns either way | slow 0.576 later / 1.247 earlier; fast 0.218 / 0.402 | slow 0.684 later / 1.059 earlier; fast 0.279 / 0.341 | R22, R20 views | met |
-| spare cells (groups, cells, ties); farthest standard cell from a group | about 150 um, about 2% of logic cells | 78, 1,014, 312; 146.2 um placed, 157.0 um on the final database | 76, 988, 304; 142.4 um placed, 177.9 um on the final database | make check-floorplan, make list-spares, R22, R20 | met when placed; tree buffers beyond it, see Status |
-| decap cells, capacitance (make report-decap, final database) | in every row where it fits | 36,710, 1,612.8 pF | 28,477, 1,214.6 pF | R22, R20 | met |
-| first ECO round, changed cells | about 100 | 19 | 18 | R20 (R22 kept it) | met |
-| logic cells (plan's count) | about 29,000 / 31,500 | 33,922 | 37,392 | R18, R19 (synthesis kept in R20 and R22) | over the estimate, see doc/plan.rst |
-| utilization by the plan's definition, with spares | near 50% / 54% | 48.7% (47.4% without) | 54.6% (53.3%) | make check-floorplan, R20 | met |
-| outline | one for both, about 3:2 | die 1,836.48 x 1,232.28 um | the same, identical pins | make check-lef-pins on the abstracts of R22 (base) and R20 (final): 383 pins identical | met |
-| flops behind clock gates (make check-gating) | 85% | 98.6% | 98.7% | R22, R20 | met |
-| full scan, shift through every chain (make check-scan) | every flop on a chain | 6,068 flops on 8 chains, pass | 6,951 flops on 8 chains, pass | R22, R20 | met |
-| SRAM clock lead, clk_reg balance (make check-clocks, slow corner) | 0.7 +/- 0.25 ns, 0.1 ns | lead 0.717 to 0.842 ns; clk_reg -0.002 ns | lead 0.545 to 0.725 ns; clk_reg +0.028 ns | R22, R20 | met |
+| sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `signoff run --release` | SIGNOFF PASS, 31 checks, `signoff run --release` | R21 | met |
+| setup, all modes and corners, extracted | 0 ns, 250 ps uncertainty, 5% derates | +0.210 ns | +0.338 ns | R21 sign-off | met |
+| hold | 0 ns, 50 ps uncertainty | +0.062 ns | +0.052 ns | R21 sign-off | met |
+| slew, capacitance, fanout; clock-pin slew; DRC, LVS, routing, antennas; IR drop; equivalence, crossings, gate-level bench | pass; clock slew 150 ps at the typical corner | pass; worst clock pin 118.7 ps; IR 0.067% (0.809 mV, VDD) | pass; worst clock pin 94.9 ps; IR 0.068% (0.815 mV, VDD) | R21 sign-off | met |
+| workload power, sign-off | recorded | 14.51 mW | 14.75 mW | R21 sign-off | recorded |
+| idle power, standard cells and decap, typical corner (make check-idle-power) | 15% of the workload's | 1.601 mW, 13.9% of 11.558 mW | 1.680 mW, 14.2% of 11.803 mW | R21 | met |
+| input hold with no input driver, worst input, both modes (make check-views-read) | at least 0 ns at each corner | +0.532 ns slow, +0.171 ns fast (sf_sfn[2]) | +0.503 ns slow (demap_valid), +0.254 ns fast (sf_sfn[2]) | R21 views | met |
+| skew window clk_reg against clk_core at the pins, from the views | 0.15 ns either way | slow 0.576 later / 1.247 earlier; fast 0.218 / 0.402 | slow 0.684 later / 1.059 earlier; fast 0.279 / 0.341 | R21 views | met |
+| spare cells (groups, cells, ties); farthest standard cell from a group | about 150 um, about 2% of logic cells | 78, 1,014, 312; 146.2 um placed, 157.0 um on the final database | 76, 988, 304; 142.4 um placed, 177.9 um on the final database | make check-floorplan, make list-spares, R21 | met when placed; tree buffers beyond it, see Status |
+| decap cells, capacitance (make report-decap, final database) | in every row where it fits | 36,710, 1,612.8 pF | 28,477, 1,214.6 pF | R21 | met |
+| first ECO round, changed cells | about 100 | 19 | 18 | R21 | met |
+| logic cells (plan's count) | about 29,000 / 31,500 | 33,922 | 37,392 | R21 (as R18, R19) | over the estimate, see doc/plan.rst |
+| utilization by the plan's definition, with spares | near 50% / 54% | 48.7% (47.4% without) | 54.6% (53.3%) | make check-floorplan, R21 | met |
+| outline | one for both, about 3:2 | die 1,836.48 x 1,232.28 um | the same, identical pins | make pin-diff and make check-lef-pins in R21: 383 pins identical | met |
+| flops behind clock gates (make check-gating) | 85% | 98.6% | 98.7% | R21 | met |
+| full scan, shift through every chain (make check-scan) | every flop on a chain | 6,068 flops on 8 chains, pass | 6,951 flops on 8 chains, pass | R21 | met |
+| SRAM clock lead, clk_reg balance (make check-clocks, slow corner) | 0.7 +/- 0.25 ns, 0.1 ns | lead 0.717 to 0.842 ns; clk_reg -0.002 ns | lead 0.545 to 0.725 ns; clk_reg +0.028 ns | R21 | met |
 | search of 44 blind decodes, cycles per blind decode | 30,000, 650 | 16,054, 554 | 16,054, 554 | bench (RTL unchanged since R17) | met |
-| testbench, coverage, mutants | all pass, 90%, 26 of 30 | pass, 99.5% lines, 98.2% branches; mutants 30 of 30, 18 of 20 in control | pass, 99.5% lines, 98.2% branches; mutants 30 of 30, 18 of 20 in control | R22, R20 sign-off | met |
-| hand-off views and their checks | built, committed, each check passing | pass (views, check-port-budgets, check-views-read) | pass (views, check-port-budgets, check-views-read) | R22, R20 | met |
+| testbench, coverage, mutants | all pass, 90%, 26 of 30 | pass, 99.5% lines, 98.2% branches; mutants 30 of 30, 18 of 20 in control | pass, 99.5% lines, 98.2% branches; mutants 30 of 30, 18 of 20 in control | R21 sign-off | met |
+| hand-off views and their checks | built, committed, each check passing | pass (views, check-port-budgets, check-views-read) | pass (views, check-port-budgets, check-views-read) | R21 | met |
 
 The logic-cell figure is the plan's count of mapped cells without buffers and ties. Sign-off's `synth_cells` counts every cell of the flattened netlist against the locked ceiling of 58,000 and 63,000.
 
 ## Status
 
-Closed: release 1.0, both revisions signed off on the layouts of run R17 (commit ac76ab9, table below).
+Closed: release 1.0, both revisions signed off on the layouts of run R17 (commit ac76ab9, table below), and release 1.1, both revisions signed off on the layouts of run R21 (commit 493ba2f, table above).
 
-Release 1.1: both revisions are signed off with the release bars (`signoff run --release`: SIGNOFF PASS, 31 checks each, the record within 2%), the final revision on run R20's layout and the base revision on run R22's, which adds two clock-slew buffers to R20's base layout in the last ECO round. Neither run started from an empty build folder (see below). What release 1.1 adds:
+Release 1.1 (commit 493ba2f, run R21): both revisions are signed off with the release bars (`signoff run --release`: SIGNOFF PASS, 31 checks each, the record within 2%) on layouts that `make signoff` built from an empty build folder on a clean clone in 3 h 44 min. What release 1.1 adds:
 - Spare cells: 78 groups of 13 cells in the base revision (1,014 spare cells, 312 tie cells) and 76 in the final one (988, 304), made at placement after the chains are stitched, with every placed standard cell within 150 um of a group (146.2 and 142.4 um). The place stage's check_setup, `make check-scan` and `make check-floorplan` list them apart, and `make check-floorplan-spares-bad` fails on a copy without one region's groups. `make list-spares` gives each spare's master and place for a metal-only change.
 - Decap ahead of plain fill in every fill and refill: 36,710 decap cells (1,612.8 pF) in the base revision's final database and 28,477 (1,214.6 pF) in the final one, `make report-decap`. Their leakage is counted by `make check-idle-power`: 13.9% (base) and 14.2% (final) of the workload's power.
 - Repair margins for inputs without their driver (0.2 ns of hold) and for skew between clk_core and clk_reg (0.2 ns of uncertainty), in the repair steps only. From the views with no input driver, the worst input hold is +0.171 ns (base) and +0.254 ns (final) at the fast corner, and clk_reg may be 0.218 ns later or 0.402 ns earlier than clk_core at the pins (base, fast corner, the tighter revision).
 - Views: shift-mode timing models, a chip-top budget SDC for each mode and corner read with its own corner's model, and antenna data on every LEF pin, each checked by `make check-views-read` and seen failing on a broken copy. Every timing model is written in a session that loads its own corner only.
 - The first ECO round changed 19 cells in the base revision and 18 in the final one (1,145 and 1,148 in release 1.0). Tie nets are shared out at placement, and the ECO stage buffers weak gates that drive long wires on failing setup paths before setup repair, which closed the base revision's miss of R18 (-0.535 ns routed, +0.210 ns at sign-off).
-- The last ECO round times clock pins at the typical corner in a session of its own (flow/clock_slew.tcl) and buffers every one over 130 ps: in R22 two pins of the base revision's tree, the worst of which (156.75 ps in R20) had failed sign-off's clock check. The base revision's worst clock pin is now 118.7 ps.
+- The last ECO round times clock pins at the typical corner in a session of its own (flow/clock_slew.tcl) and buffers every one over 130 ps: in R21 (and R22) two pins of the base revision's tree, the worst of which (156.75 ps in R20) had failed sign-off's clock check, and none of the final revision's (worst 104.8 ps, a clock gate's pin, which sign-off's 94.9 ps does not count). The base revision's worst clock pin is now 118.7 ps.
 - Synthesis folds the constant inputs of two gold-sequence generators: 1,099 and 1,084 logic cells fewer. No net is over a fanout of eight in the ECO stage.
 - The idle-power bench builds in about 3 minutes, and `make signoff` runs both revisions' flows and checks side by side, recording the time of every part.
 
 Open and weak points, plainly:
 - On the final databases, clock-tree buffers lie up to 157.0 um (base, clkbuf_3_1_0_clk_dematch_regs) and 177.9 um (final, clkbuf_4_2__f__02898_) from the nearest spare group, in the row-2 gap and beside it (`make list-spares`). `make check-floorplan` judges the reach on the placed database only, where it is within 150 um.
-- `make signoff` of release 1.1 has not ended from an empty build folder: R20 kept the synthesis, placement, tree and route databases of R18 and R19 by their content stamps (placement ran again and gave byte-identical databases), and R22 kept R20's base databases up to the fourth ECO round. A run from an empty build folder on a clean clone of b67a6c1 (R21) was under way when this was written; its placement and the base revision's route database came out byte for byte equal to R20's.
-- The final revision's last ECO round has not run with the clock-slew step; on R20's database the step's session reads 104.8 ps at the worst clock pin, under its 130 ps target, so it would list nothing.
+- `make signoff` in R21 ran end to end from an empty build folder on a clean clone of b67a6c1, and every project check, `make pin-diff` and `make check-lef-pins` passed, and so did the final revision's sign-off run. The base revision's sign-off run failed the rebuilt check alone, because b67a6c1 still held R20's base views in abstract/. R21 built exactly the views that 493ba2f then committed (runs/r21_release.rst gives their checksums), but `make signoff` on 493ba2f from an empty build folder has not been run, so that item stays open.
 - The timing models and chip-top budgets leave out the constraints' derates, as write_timing_model does, and give each output one delay.
 - Known repetition outside flow/ and checks/: the Makefile's -bad recipes, tb/run_local.sh, mch_fifo pointer logic, and port-list boilerplate in the RTL.
 
@@ -106,6 +105,7 @@ It runs `signoff run` with lock, design, bench, coverage and mutants on the base
 | `make views-commit` | copies the built LEF and Liberty views to abstract/, which sign-off compares with new builds |
 | `make check-lef-pins`, `make REV=base check-port-budgets check-views-read` | the checks of the views, each with a `-bad` target that shows it failing; `check-views-read-bad-antenna` and `check-views-read-bad-corner` show the antenna and chip-top budget checks failing |
 | `make signoff` | both revisions to GDS and their views, `signoff run` on each, the project's own checks and the pin comparisons, each revision's flow and checks side by side at pinned thread counts, with the start, end and result of every part in build/signoff/times.txt; takes hours from an empty build folder |
+| `python3 flow/worst_endpoints.py build/REV/reports` | the ten worst setup and hold endpoints of the final database, both corners, from the ECO stage's reports, as the run records quote them |
 | `make REV=final cts-probe` | builds the clock trees of the placed design with other tree builder settings, and `cts-probe-free` with the flow's own free-running branches, and reports the power of their ungated part |
 | `make REV=base balance-probe` | runs the first ECO round's clk_reg balance step on the signed-off database and prints the offset before and after, writing nothing |
 | `make REV=base check-xprop check-gating check-clocks check-scan` | the project's own checks, each with a `-bad` target that shows it failing |
