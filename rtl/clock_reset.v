@@ -73,12 +73,24 @@ module clock_reset #(
     reg  reg_seen;
     reg  reg_settled;
 
+    // The core tracks the register domain through a reset of its own, which
+    // only power-on (both ports low) asserts, so a core reset alone leaves
+    // the configuration view open.
+    wire view_rst_n;
+
+    reset_sync u_view_reset (
+        .clk(clk_core),
+        .rst_request_n(rst_core_n | rst_reg_n),
+        .test_mode(test_mode),
+        .rst_n(view_rst_n)
+    );
+
     sync_2ff #(
         .WIDTH(1),
         .RESET_VALUE(0)
     ) u_reg_request (
         .clk(clk_core),
-        .rst_n(core_rst_n),
+        .rst_n(view_rst_n),
         .d(rst_reg_n),
         .q(reg_port_core)
     );
@@ -87,8 +99,8 @@ module clock_reset #(
 
     // Block the configuration view on a request and reopen it two cycles
     // after the register domain is seen out of reset.
-    always @(posedge clk_core or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always @(posedge clk_core or negedge view_rst_n) begin
+        if (!view_rst_n) begin
             reg_seen    <= 1'b0;
             reg_settled <= 1'b0;
         end else begin
@@ -97,24 +109,23 @@ module clock_reset #(
         end
     end
 
-    // The block flop is cleared by the core's reset port through a
-    // synchronizer of its own, not by the sequenced core reset, because that
-    // reset waits for the register domain's acknowledge and would close a
-    // loop through the reset pins of both domains.
-    wire core_port_rst_n;
-
-    reset_sync u_core_port_reset (
-        .clk(clk_core),
-        .rst_request_n(rst_core_n),
-        .test_mode(test_mode),
-        .rst_n(core_port_rst_n)
-    );
-
-    always @(posedge clk_core or negedge core_port_rst_n) begin
-        if (!core_port_rst_n) begin
+    always @(posedge clk_core or negedge view_rst_n) begin
+        if (!view_rst_n) begin
             config_block <= 1'b1;
         end else begin
             config_block <= ~(reg_settled & reg_live);
+        end
+    end
+
+    // Take the acknowledge into clk_reg, so that the register reset and the
+    // register port's outputs switch on a clk_reg edge.
+    reg reg_block;
+
+    always @(posedge clk_reg or negedge view_rst_n) begin
+        if (!view_rst_n) begin
+            reg_block <= 1'b1;
+        end else begin
+            reg_block <= config_block;
         end
     end
 
@@ -169,11 +180,9 @@ module clock_reset #(
     // acknowledge flop stays set while the port is low, so the OR below
     // never glitches. In test mode each reset is its port.
     wire core_request_n       = rst_core_n | ~view_hold;
-    wire reg_request_n        = rst_reg_n | ~config_block;
+    wire reg_request_n        = rst_reg_n | ~reg_block;
     wire core_sync_request_n  = test_mode ? rst_core_n : core_request_n;
     wire reg_sync_request_n   = test_mode ? rst_reg_n : reg_request_n;
-    wire write_sync_request_n = test_mode ? rst_tdec_n : (rst_tdec_n & core_request_n);
-    wire read_sync_request_n  = test_mode ? rst_core_n : (core_request_n & rst_tdec_n);
 
     reset_sync u_core_reset (
         .clk(clk_core),
@@ -189,20 +198,15 @@ module clock_reset #(
         .rst_n(reg_rst_n)
     );
 
-    // MCH FIFO sides, each held by either reset
+    // MCH FIFO sides, each reset by its own domain only
     reset_sync u_fifo_write_reset (
         .clk(clk_tdec),
-        .rst_request_n(write_sync_request_n),
+        .rst_request_n(rst_tdec_n),
         .test_mode(test_mode),
         .rst_n(fifo_write_rst_n)
     );
 
-    reset_sync u_fifo_read_reset (
-        .clk(clk_core),
-        .rst_request_n(read_sync_request_n),
-        .test_mode(test_mode),
-        .rst_n(fifo_read_rst_n)
-    );
+    assign fifo_read_rst_n = core_rst_n;
 
     // configuration view, reset values while blocked
     assign config_core = config_reg & {CONFIG_WIDTH{~config_block}};

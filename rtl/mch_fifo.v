@@ -67,6 +67,9 @@ module mch_fifo #(
     );
 
     // Accept only while the read side is known to be out of reset
+    // A read-side reset clears the read pointer and read_alive together. The
+    // registered full flag puts one more stage on the pointer than on
+    // read_side_ready, so accepting stops before a false pointer can be seen.
     assign tdec_ready = read_side_ready & ~write_full;
     assign write_push = tdec_valid & tdec_ready;
 
@@ -81,13 +84,17 @@ module mch_fifo #(
             write_alive <= 1'b0;
         end else begin
             write_alive <= 1'b1;
-            write_full <= (write_gray_next == full_pattern);
+            write_full <= read_side_ready & (write_gray_next == full_pattern);
         end
     end
 
-    // load the pointer only on a push
+    // Empty this side while the read side is seen in reset, which is reset
+    // by clk_core alone. Load the pointer otherwise only on a push.
     always @(posedge clk_tdec or negedge wr_rst_n) begin
         if (!wr_rst_n) begin
+            write_binary <= {POINTER_WIDTH{1'b0}};
+            write_gray <= {POINTER_WIDTH{1'b0}};
+        end else if (!read_side_ready) begin
             write_binary <= {POINTER_WIDTH{1'b0}};
             write_gray <= {POINTER_WIDTH{1'b0}};
         end else if (write_push) begin
@@ -138,13 +145,17 @@ module mch_fifo #(
             read_alive <= 1'b0;
         end else begin
             read_alive <= 1'b1;
-            read_not_empty <= (read_gray_next != write_gray_synced);
+            read_not_empty <= write_side_ready & (read_gray_next != write_gray_synced);
         end
     end
 
-    // load the pointer only on a pop
+    // Empty this side while the write side is seen in reset, which is reset
+    // by clk_tdec alone. Load the pointer otherwise only on a pop.
     always @(posedge clk_read or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
+            read_binary <= {POINTER_WIDTH{1'b0}};
+            read_gray <= {POINTER_WIDTH{1'b0}};
+        end else if (!write_side_ready) begin
             read_binary <= {POINTER_WIDTH{1'b0}};
             read_gray <= {POINTER_WIDTH{1'b0}};
         end else if (read_pop) begin
