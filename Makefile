@@ -198,7 +198,7 @@ SIGNOFF_CI := build/signoff_ci
 ci:
 	signoff run signoff/vistula_base.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/base
 	signoff run signoff/vistula_final.toml --only lock,design,bench,coverage --out $(SIGNOFF_CI)/final
-	$(MAKE) REV=base place check-floorplan
+	$(MAKE) REV=base place check-floorplan check-reset-paths-bad
 	signoff run signoff/vistula_base.toml --early build/base/4_place.odb
 	$(MAKE) REV=final synth
 	signoff run signoff/vistula_final.toml --early build/final/synth.v
@@ -356,12 +356,13 @@ SIGNOFF_JOBS := 3
 # Project checks of each revision
 # A check runs after the flow part named here (synth, place, finish or views), or after the
 # views if none is named. check-xprop reads only the RTL.
-SIGNOFF_CHECKS := check-xprop check-gating check-floorplan check-clocks check-scan report-decap list-spares check-idle-power check-port-budgets check-views-read
+SIGNOFF_CHECKS := check-xprop check-gating check-floorplan check-clocks check-scan check-reset-paths report-decap list-spares check-idle-power check-port-budgets check-views-read
 SIGNOFF_AFTER_check-xprop := none
 SIGNOFF_AFTER_check-gating := synth
 SIGNOFF_AFTER_check-floorplan := place
 SIGNOFF_AFTER_check-clocks := finish
 SIGNOFF_AFTER_check-scan := finish
+SIGNOFF_AFTER_check-reset-paths := finish
 SIGNOFF_AFTER_check-idle-power := finish
 SIGNOFF_AFTER_report-decap := finish
 SIGNOFF_AFTER_list-spares := finish
@@ -498,7 +499,7 @@ views-commit:
 # check-lef-pins compares the two revisions' abstracts, the others one revision's views.
 VIEW_CHECKS := build/checks/views
 
-.PHONY: check-lef-pins check-lef-pins-bad check-port-budgets check-port-budgets-bad check-views-read check-views-read-bad check-views-read-bad-antenna check-views-read-bad-corner
+.PHONY: check-reset-paths check-reset-paths-bad check-lef-pins check-lef-pins-bad check-port-budgets check-port-budgets-bad check-views-read check-views-read-bad check-views-read-bad-antenna check-views-read-bad-corner
 
 check-lef-pins:
 	tclsh checks/lef_pins.tcl build/base/views/vistula_pdcch.lef build/final/views/vistula_pdcch.lef $(VIEW_CHECKS)/lef_pins
@@ -534,6 +535,30 @@ check-port-budgets-bad:
 	    echo "check-port-budgets-bad: the check failed on demap_data[0], as it must"; \
 	else \
 	    echo "check-port-budgets-bad: the check failed, but not on demap_data[0]"; exit 1; \
+	fi
+
+# Time the paths through clear pins to the ports, in both modes at both corners of the ECO's extraction
+check-reset-paths: finish
+	@mkdir -p $(CHECKS)
+	@for mode in func shift; do for corner in slow fast; do \
+	    ODB=$(BUILD)/6_eco.odb SPEF=$(BUILD)/6_eco_$$corner.spef MODE=$$mode CORNER=$$corner \
+	        $(RUN_OPENROAD) checks/reset_paths.tcl > $(CHECKS)/reset_paths_$${mode}_$$corner.log 2>&1; \
+	    status=$$?; grep '^reset_paths:' $(CHECKS)/reset_paths_$${mode}_$$corner.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done; done
+
+# Leave csr_awready 0.666 ns of its period, on the placed database
+check-reset-paths-bad: place
+	@mkdir -p $(CHECKS)/reset_paths_bad
+	@if ODB=$(BUILD)/4_place.odb MODE=func CORNER=slow EXTRA_SDC=tests/cases/reset_paths_bad.sdc \
+	        $(RUN_OPENROAD) checks/reset_paths.tcl > $(CHECKS)/reset_paths_bad/check.log 2>&1; then \
+	    grep '^reset_paths:' $(CHECKS)/reset_paths_bad/check.log; \
+	    echo "check-reset-paths-bad: the check passed a 16 ns output delay on csr_awready"; exit 1; \
+	elif grep '^reset_paths:' $(CHECKS)/reset_paths_bad/check.log && \
+	        grep -q '^reset_paths: FAIL csr_awready *setup' $(CHECKS)/reset_paths_bad/check.log; then \
+	    echo "check-reset-paths-bad: the check failed on csr_awready, as it must"; \
+	else \
+	    echo "check-reset-paths-bad: the check failed, but not on csr_awready"; exit 1; \
 	fi
 
 check-views-read:

@@ -110,9 +110,14 @@ foreach {clock bits period} {clk_core {0 1 2 3 4 5} 8.333 clk_reg {6} 16.666 clk
 }
 
 # Resets
-# Each reset is asserted asynchronously and released through a two-stage synchronizer in its own
-# domain, so its paths into registers are bounded to one core period and lose their hold check.
-# Paths through a synchronizer's clear to a port stay timed against the port's own budget.
+# Each reset port asserts its own domain's reset at once and releases it through a two-stage
+# synchronizer in that domain, so its paths into registers are bounded to one core period and lose
+# their hold check. A reset that the neighbouring domain acknowledges is requested from a clk_reg
+# register (reg_block for the register reset, view_hold for the core reset), whose edges are also
+# clk_core edges, so it switches on an edge of the domain that it clears.
+# OpenSTA, and so sign-off, leaves the clear-to-output arcs of registers off, so no path through a
+# clear pin to a port is timed here. The project's reset-path check (make check-reset-paths) times
+# them with these arcs on, against the output delays below, in both modes at both corners.
 set resets [get_ports {rst_core_n rst_reg_n rst_tdec_n}]
 foreach {port clock} {rst_core_n clk_core rst_reg_n clk_reg rst_tdec_n clk_tdec} {
     set_input_delay {*}[at_mean_arrival $clock] 0.0 [get_ports $port]

@@ -65,7 +65,8 @@ set_output_delay {*}$outside -max $tester_budget $csr_outputs
 # Resets
 # The reset ports are held inactive through a shift and switch only between loads, so their
 # paths into registers are bounded to one core period and lose their hold check. Paths through
-# a clear to a port stay timed against the tester's budget.
+# a clear pin to a port are timed against the tester's budget by the project's reset-path check
+# (make check-reset-paths), not here, because the clear-to-output arcs are off in OpenSTA.
 set resets [get_ports {rst_core_n rst_reg_n rst_tdec_n}]
 foreach {port clock} {rst_core_n clk_core rst_reg_n clk_reg rst_tdec_n clk_tdec} {
     set_input_delay {*}[at_mean_arrival $clock] 0.0 [get_ports $port]

@@ -70,29 +70,22 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n"]
-to = ["u_clock_reset.u_core_reset.stage*", "u_clock_reset.u_core_port_reset.stage*", "u_clock_reset.u_fifo_read_reset.stage*", "u_clock_reset.u_fifo_write_reset.stage*"]
-reason = "core reset port: asserted at once, released through two-stage synchronizers in clk_core and, for the MCH FIFO's write side, in clk_tdec"
+to = ["u_clock_reset.u_core_reset.stage*", "u_clock_reset.u_view_reset.stage*"]
+reason = "core reset port: asserted at once, released through two-stage synchronizers in clk_core"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_reg_n"]
-to = ["u_clock_reset.u_reg_reset.stage*", "u_clock_reset.u_reg_port_reset.stage*"]
-reason = "register reset port: asserted at once, released through two-stage synchronizers in clk_reg"
+to = ["u_clock_reset.u_reg_reset.stage*", "u_clock_reset.u_reg_port_reset.stage*", "u_clock_reset.u_view_reset.stage*"]
+reason = "register reset port: asserted at once, released through two-stage synchronizers in clk_reg and, for the core's view of the register domain, which only both ports together reset, in clk_core"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_tdec_n"]
-to = ["u_clock_reset.u_fifo_read_reset.stage*", "u_clock_reset.u_fifo_write_reset.stage*"]
-reason = "turbo-decoder reset port: holds both sides of the MCH FIFO, released through a synchronizer in each side's clock"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["u_clock_reset.view_hold"]
 to = ["u_clock_reset.u_fifo_write_reset.stage*"]
-reason = "the acknowledged core reset request also holds the FIFO's write side; it reaches clk_tdec only through that side's reset synchronizer"
+reason = "turbo-decoder reset port: asserted at once, released through a two-stage synchronizer in clk_tdec"
 
 # Reset requests taken into the neighbouring domain as data
 [[crossing]]
