@@ -35,7 +35,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R5
      - A clk_tdec reset alone clears the write pointer while the read pointer stays, so the core reads stale words. A core reset alone re-reads delivered words.
      - high
-     - Each FIFO side is held in reset by either reset, synchronized into its domain. ``tdec_ready`` stays low until both sides are released, and the block in progress is dropped.
+     - Each FIFO side is reset by its own domain and empties its pointer on its own clock while its synchronizer shows the other side in reset. ``tdec_ready`` stays low until both sides are released, and the block in progress is dropped.
      - bench runs reset_core and reset_tdec
    * - R6
      - A 19-byte block ends mid-beat and its last SDU has no L field, so without a byte count the parser emits junk. Two PMCHs may both carry LCID 1.

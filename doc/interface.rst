@@ -39,13 +39,13 @@ What a reset of one domain alone does:
    * - Reset
      - Effect
    * - ``rst_core_n``
-     - Both REG banks become empty and their contexts are lost. The DCI queue is emptied and ``dci_valid`` falls, even in the middle of a message. The stored PBCH frames are marked invalid. The MCH FIFO is emptied on both sides, and ``tdec_ready`` falls when the core reset takes effect and stays low until both clk_core and clk_tdec sides are out of reset. The MCH parser drops the transport block in progress. After the release, REG link beats are accepted and dropped until the first strobe, and the first beat on the MTCH stream is an abort beat (see MTCH stream). The counters are cleared. Registers keep their values, and interrupt status bits that were set stay set.
+     - Both REG banks become empty and their contexts are lost. The DCI queue is emptied and ``dci_valid`` falls, even in the middle of a message. The stored PBCH frames are marked invalid. The MCH FIFO is emptied on both sides, and ``tdec_ready`` falls on the second or third clk_tdec edge after the core reset takes effect and stays low until both clk_core and clk_tdec sides are out of reset. The MCH parser drops the transport block in progress. After the release, REG link beats are accepted and dropped until the first strobe, and the first beat on the MTCH stream is an abort beat (see MTCH stream). The counters are cleared. Registers keep their values, and interrupt status bits that were set stay set.
    * - ``rst_reg_n``
      - Every register returns to its reset value, the interrupt status is cleared and ``csr_irq`` falls. A transfer in progress on the register port is lost. The core keeps working. A strobe takes the reset values of the configuration if the clk_core edge that samples ``sf_strobe`` comes no earlier than one edge before the register reset takes effect and no later than the first clk_core edge after the register domain leaves reset. Every later strobe takes them too, until software writes the registers again. Events that the core raises in that time are kept and reported after the release.
    * - ``rst_tdec_n``
      - The MCH FIFO is emptied on both sides and ``tdec_ready`` stays low until both sides are out of reset. The parser drops the transport block in progress. If an SDU was open on the MTCH stream, it is ended with an abort beat. PDCCH and PBCH work is not affected.
 
-Note that a reset request is first taken into the neighbouring domains, which stop reading the resetting domain before its registers are cleared. The clk_core and clk_reg domains are neighbours. The clk_tdec domain reaches the rest of the block only through the MCH FIFO, whose Gray pointers are synchronized.
+Note that a reset request is first taken into the neighbouring domains, which stop reading the resetting domain before its registers are cleared. The clk_core and clk_reg domains are neighbours. The clk_tdec domain reaches the rest of the block only through the MCH FIFO, whose Gray pointers are synchronized. Each side of the FIFO is reset only by its own domain and empties itself when its synchronizer shows the other side in reset, on the second or third edge of its own clock.
 
 REG link (demapper to block, clk_core)
 --------------------------------------
@@ -115,14 +115,14 @@ At a strobe:
 
 A bank is one of empty, filling, full or searching. ``demap_last`` on a beat of kind 0, 1 or 3 makes the filling bank full. Full banks are searched one at a time in the order in which they became full. A bank becomes empty when its summary has been queued on the DCI link.
 
-The skip record holds the SFN and subframe number of the first skipped subframe and a count that saturates at 65,535. It is posted as one skipped summary right after the summary of the newest subframe that held a bank when the first skip happened, and a skip after that starts a new record.
+A skip opens a skip record unless one is open already. The record holds the SFN and subframe number of its first skipped subframe and a count that saturates at 65,535, and every later skip adds to it until a subframe takes a bank, which closes it. A record is posted as one skipped summary right after the summary of the newest subframe that held a bank when the record opened. At most one record waits for each bank, so every skipped summary names a run of skipped subframes that no taken bank interrupts, and the summaries come in the order of the strobes.
 
 PDCCH decoding
 --------------
 
 This section defines the result bit for bit. Steps inside the block that this section doesn't mention have no effect at the ports.
 
-**CFI.** The 32 PCFICH LLRs of a subframe (beat q holds bits 8q to 8q+7; a beat that never arrived counts as zeros) are descrambled with the sequence c(n) of 36.211 section 7.2 with c_init = (subframe + 1)(2 N_ID + 1) 2^9 + N_ID. Descrambling negates an LLR where c(n) = 1, and -128 becomes +127. For each CFI of 1 to 3, the correlation is the sum over n of the descrambled LLR, negated where bit n of that CFI's codeword (36.212 section 5.3.4) is 1. The CFI with the largest correlation wins, the lowest CFI on a tie.
+**CFI.** The 32 PCFICH LLRs of a subframe (beat q holds bits 8q to 8q+7; a beat that never arrived counts as zeros) are descrambled with the sequence c(n) of 36.211 section 7.2 with c_init = (subframe + 1)(2 N_ID + 1) 2^9 + N_ID. Descrambling negates an LLR where c(n) = 1, and -128 becomes +127. For each CFI of 1 to 3, the correlation is the sum over n of the descrambled LLR, negated where bit n of that CFI's codeword (36.212 section 5.3.4) is 1. The CFI with the largest correlation wins, the lowest CFI on a tie. The correlation is held exactly for up to 174,762 PCFICH beats in one subframe, more than the REG link can carry in the 120,000 cycles of a 1 ms subframe.
 
 **REG count.** N_REG is the REG_COUNT field of the winning CFI, from the bank's context, and N_CCE = floor(N_REG / 9). N_REG must be at most 1024.
 

@@ -370,7 +370,7 @@ Clocks, resets and modes
 
 The SDC creates clk_reg on its port with its edges aligned to clk_core. A core event that the register domain must see is held until the register domain acknowledges it, and a register-domain strobe is edge-detected in the core, because clk_reg samples only every other core edge.
 
-Each domain has an active-low reset port, asserted asynchronously and released through a two-stage synchronizer in its domain. A request of rst_core_n or rst_reg_n is first synchronized into the other of the two domains, which then stops reading the requesting domain: the core takes the reset values of the configuration, and the register domain holds its view of counters and status. Only after that acknowledgement does the requesting domain's reset assert, and the other domain reopens its crossing two cycles after it sees the release. Each side of the MCH FIFO is held in reset by either rst_core_n or rst_tdec_n, each synchronized into the other domain, and ``tdec_ready`` stays low until both sides are released.
+Each domain has an active-low reset port, asserted asynchronously and released through a two-stage synchronizer in its domain. A request of rst_core_n or rst_reg_n is first synchronized into the other of the two domains, which then stops reading the requesting domain: the core takes the reset values of the configuration, and the register domain holds its view of counters and status. Only after that acknowledgement does the requesting domain's reset assert, from a clk_reg register (``view_hold`` for the core, ``reg_block`` for the register domain), so it switches on a clock edge of the domain that it clears. The other domain reopens its crossing two cycles after it sees the release. The flops with which the core follows the register domain (``reg_seen``, ``reg_settled``, ``config_block``) are reset only when both ports are low, so a core reset alone leaves the configuration view open. Each side of the MCH FIFO is reset by its own domain only. A side whose synchronizer shows the other side in reset stops, empties its pointer on its own clock and waits, so ``tdec_ready`` stays low until both sides are released and every change crosses through a synchronizer.
 
 The modes are ``func`` and ``shift``. In shift all three clocks run at 40 ns from their ports, ``scan_en`` and ``test_mode`` are 1, every clock gate is open through its test pin, the reset synchronizers are bypassed and each reset is its port.
 
