@@ -134,24 +134,26 @@ module pcfich_correlator (
         end
     end
 
-    // add the held beat
-    wire signed [11:0] add0 = beat_held ? {{2{held_sum0[9]}}, held_sum0} : 12'd0;
-    wire signed [11:0] add1 = beat_held ? {{2{held_sum1[9]}}, held_sum1} : 12'd0;
-    wire signed [11:0] add2 = beat_held ? {{2{held_sum2[9]}}, held_sum2} : 12'd0;
+    // Add the held beat. A beat adds at most 3 x 128 to a class total, so
+    // 27 bits hold the totals exactly for every beat that a subframe can
+    // carry, and a repeated beat cannot wrap them.
+    wire signed [26:0] add0 = beat_held ? {{17{held_sum0[9]}}, held_sum0} : 27'd0;
+    wire signed [26:0] add1 = beat_held ? {{17{held_sum1[9]}}, held_sum1} : 27'd0;
+    wire signed [26:0] add2 = beat_held ? {{17{held_sum2[9]}}, held_sum2} : 27'd0;
 
     // clear the totals with the new sequence
-    reg  signed [11:0] total0;
-    reg  signed [11:0] total1;
-    reg  signed [11:0] total2;
-    wire signed [11:0] sum0 = total0 + add0;
-    wire signed [11:0] sum1 = total1 + add1;
-    wire signed [11:0] sum2 = total2 + add2;
+    reg  signed [26:0] total0;
+    reg  signed [26:0] total1;
+    reg  signed [26:0] total2;
+    wire signed [26:0] sum0 = total0 + add0;
+    wire signed [26:0] sum1 = total1 + add1;
+    wire signed [26:0] sum2 = total2 + add2;
 
     always @(posedge clk) begin
         if (reload) begin
-            total0 <= 12'd0;
-            total1 <= 12'd0;
-            total2 <= 12'd0;
+            total0 <= 27'd0;
+            total1 <= 27'd0;
+            total2 <= 27'd0;
         end else if (beat_held) begin
             total0 <= sum0;
             total1 <= sum1;
@@ -162,7 +164,7 @@ module pcfich_correlator (
     // Correlation with CFI k is 2 total(k-1) minus the sum of all 32 LLRs,
     // so the largest class total wins, the lowest CFI on a tie.
     wire               second_leads = sum1 > sum0;
-    wire signed [11:0] leader = second_leads ? sum1 : sum0;
+    wire signed [26:0] leader = second_leads ? sum1 : sum0;
     wire               third_wins = sum2 > leader;
     wire [1:0]         winner = third_wins ? 2'd3 : (second_leads ? 2'd2 : 2'd1);
 
