@@ -69,9 +69,9 @@ module reg_buffer (
 
     // skip record
     output wire         skip_due,
-    output reg  [9:0]   skip_sfn,
-    output reg  [3:0]   skip_subframe,
-    output reg  [15:0]  skip_count,
+    output wire [9:0]   skip_sfn,
+    output wire [3:0]   skip_subframe,
+    output wire [15:0]  skip_count,
     input  wire         skip_taken,
 
     // head bank port
@@ -322,46 +322,82 @@ module reg_buffer (
     assign ctx_scmcch = head_context[466];
 `endif
 
-    // Skip record. Its anchor is the bank taken last, which holds the newest
-    // subframe when the first skip happens, and the record goes out right
-    // after that bank's summary. The record is gated and takes a skip from
-    // its registered event one cycle after the strobe, so a skip in the
-    // cycle that takes the record starts a new one.
-    reg  skip_active;
-    reg  skip_anchor;
-    wire skip_seen = event_skipped;
-    wire skip_opens = skip_seen & (skip_taken | ~skip_active);
+    // Skip records, one per anchor bank. A record is anchored at the bank
+    // taken last and goes out right after that bank's summary. No bank is
+    // taken while a record is open, so the open record is the one at the
+    // bank taken last. The records are gated and see skips and takes from
+    // their registered events one cycle after the strobe, so a skip in the
+    // cycle that posts the open record starts a new one.
+    reg  [1:0]  skip_active;
+    reg         skip_open;
+    reg  [9:0]  skip_sfn0;
+    reg  [9:0]  skip_sfn1;
+    reg  [3:0]  skip_subframe0;
+    reg  [3:0]  skip_subframe1;
+    reg  [15:0] skip_count0;
+    reg  [15:0] skip_count1;
+    reg         summary_bank;
+    wire        skip_seen = event_skipped;
+    wire        take_seen = |context_load;
+    wire [1:0]  skip_posted = {2{skip_taken}} & {summary_bank, ~summary_bank};
+    wire [1:0]  skip_adds = {2{skip_seen & skip_open}} & newest & skip_active & ~skip_posted;
+    wire [1:0]  skip_opens = {2{skip_seen}} & newest & ~skip_adds;
 
+    // open a record at a skip, close it at the next take
     always @(posedge clk_context or negedge rst_n) begin
         if (!rst_n) begin
-            skip_active <= 1'b0;
-            skip_anchor <= 1'b0;
-        end else if (skip_opens) begin
-            skip_active <= 1'b1;
-            skip_anchor <= last_taken;
-        end else if (skip_taken) begin
-            skip_active <= 1'b0;
+            skip_active <= 2'b00;
+            skip_open <= 1'b0;
+        end else begin
+            skip_active <= (skip_active & ~skip_posted) | skip_opens;
+            skip_open <= skip_seen | (skip_open & ~take_seen);
         end
     end
 
     always @(posedge clk_context) begin
-        if (skip_opens) begin
-            skip_sfn <= strobe_sfn;
-            skip_subframe <= strobe_subframe;
+        if (skip_opens[0]) begin
+            skip_sfn0 <= strobe_sfn;
+            skip_subframe0 <= strobe_subframe;
+        end
+        if (skip_opens[1]) begin
+            skip_sfn1 <= strobe_sfn;
+            skip_subframe1 <= strobe_subframe;
         end
     end
 
     always @(posedge clk_context or negedge rst_n) begin
         if (!rst_n) begin
-            skip_count <= 16'd0;
-        end else if (skip_opens) begin
-            skip_count <= 16'd1;
-        end else if (skip_seen & ~&skip_count) begin
-            skip_count <= skip_count + 16'd1;
+            skip_count0 <= 16'd0;
+            skip_count1 <= 16'd0;
+        end else begin
+            if (skip_opens[0]) begin
+                skip_count0 <= 16'd1;
+            end else if (skip_adds[0] & ~&skip_count0) begin
+                skip_count0 <= skip_count0 + 16'd1;
+            end
+            if (skip_opens[1]) begin
+                skip_count1 <= 16'd1;
+            end else if (skip_adds[1] & ~&skip_count1) begin
+                skip_count1 <= skip_count1 + 16'd1;
+            end
         end
     end
 
-    assign skip_due = skip_active & head_valid & (head_bank == skip_anchor);
+    // The record goes out in the cycle after its bank's summary, when the
+    // head has already moved on, so it is read from the bank of the last
+    // summary.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            summary_bank <= 1'b0;
+        end else if (search_release) begin
+            summary_bank <= head_bank;
+        end
+    end
+
+    assign skip_due = head_valid & |(skip_active & head);
+    assign skip_sfn = summary_bank ? skip_sfn1 : skip_sfn0;
+    assign skip_subframe = summary_bank ? skip_subframe1 : skip_subframe0;
+    assign skip_count = summary_bank ? skip_count1 : skip_count0;
 
     // PBCH frame of subframe 0, open until its last beat or the next strobe
     wire frame_start = strobe & (strobe_subframe == 4'd0) & cfg_ctrl[1];
