@@ -105,8 +105,8 @@ reason = "the register reset request is synchronized into clk_core before the co
 # MCH FIFO between clk_tdec and clk_core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mch_fifo.write_gray", "u_mch_fifo.read_gray", "u_mch_fifo.read_binary[4]", "u_mch_fifo.write_alive", "u_mch_fifo.read_alive"]
-reason = "Gray pointers and the flags that each side is out of reset, through two-stage synchronizers; synthesis merges the top bits of the read pointer's Gray and binary counts"
+from = ["u_mch_fifo.write_gray", "u_mch_fifo.read_gray", "u_mch_fifo.read_binary[4]", "u_mch_fifo.write_binary[4]", "u_mch_fifo.write_alive", "u_mch_fifo.read_alive"]
+reason = "Gray pointers and the flags that each side is out of reset, through two-stage synchronizers; synthesis merges the top bits of each pointer's Gray and binary counts"
 
 [[crossing]]
 scheme = "qualified"
