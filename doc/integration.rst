@@ -707,9 +707,9 @@ A reset of clk_core or clk_reg is first taken into the other of these two domain
    * - Reset
      - Effect
    * - ``rst_core_n``
-     - Both REG banks, the DCI queue and the stored PBCH frames are cleared, and ``dci_valid`` falls even in mid-message. The MCH FIFO is emptied on both sides, and ``tdec_ready`` stays low until both sides are out of reset. The first MTCH beat after the release is an abort beat. Registers keep their values.
+     - Both REG banks, the DCI queue and the stored PBCH frames are cleared, and ``dci_valid`` falls even in mid-message. The MCH FIFO is emptied on both sides, and ``tdec_ready`` stays low until both sides are out of reset. The first MTCH beat after the release is an abort beat. The counters and STATUS are cleared, and registers keep their values.
    * - ``rst_reg_n``
-     - Every register returns to its reset value, ``csr_irq`` falls and a register transfer in progress is lost. The core keeps working with the reset values of the configuration from the next strobe until software writes the registers again. Events raised meanwhile are reported after the release.
+     - The configuration registers and IRQ_ENABLE return to their reset values, the interrupt status is cleared, ``csr_irq`` falls and a register transfer in progress is lost. The core keeps working, and strobes from just after ``rst_reg_n`` falls take the reset values of the configuration until software writes the registers again. The counters and STATUS keep the core's values, which reads return again a few clk_reg cycles after the release. Events raised meanwhile are reported after the release.
    * - ``rst_tdec_n``
      - The MCH FIFO is emptied on both sides and ``tdec_ready`` stays low until both sides are out of reset. An open MTCH SDU is ended with an abort beat. PDCCH and PBCH work goes on.
 

@@ -39,13 +39,13 @@ What a reset of one domain alone does:
    * - Reset
      - Effect
    * - ``rst_core_n``
-     - Both REG banks become empty and their contexts are lost. The DCI queue is emptied and ``dci_valid`` falls, even in the middle of a message. The stored PBCH frames are marked invalid. The MCH FIFO is emptied on both sides, and ``tdec_ready`` falls on the second or third clk_tdec edge after the core reset takes effect and stays low until both clk_core and clk_tdec sides are out of reset. The MCH parser drops the transport block in progress. After the release, REG link beats are accepted and dropped until the first strobe, and the first beat on the MTCH stream is an abort beat (see MTCH stream). The counters are cleared. Registers keep their values, and interrupt status bits that were set stay set.
+     - Both REG banks become empty and their contexts are lost. The DCI queue is emptied and ``dci_valid`` falls, even in the middle of a message. The stored PBCH frames are marked invalid. The MCH FIFO is emptied on both sides, and ``tdec_ready`` falls on the second or third clk_tdec edge after the core reset takes effect and stays low until both clk_core and clk_tdec sides are out of reset. The MCH parser drops the transport block in progress. After the release, REG link beats are accepted and dropped until the first strobe, and the first beat on the MTCH stream is an abort beat (see MTCH stream). The counters and STATUS are cleared. Registers keep their values, and interrupt status bits that were set stay set.
    * - ``rst_reg_n``
-     - Every register returns to its reset value, the interrupt status is cleared and ``csr_irq`` falls. A transfer in progress on the register port is lost. The core keeps working. A strobe takes the reset values of the configuration if the clk_core edge that samples ``sf_strobe`` comes no earlier than one edge before the register reset takes effect and no later than the first clk_core edge after the register domain leaves reset. Every later strobe takes them too, until software writes the registers again. Events that the core raises in that time are kept and reported after the release.
+     - The configuration registers and IRQ_ENABLE return to their reset values, the interrupt status is cleared and ``csr_irq`` falls. A transfer in progress on the register port is lost. The core keeps working. A strobe takes the reset values of the configuration if the clk_core edge that samples ``sf_strobe`` comes no earlier than the second clk_core edge after ``rst_reg_n`` falls. A strobe on that second edge still takes a bank, with the reset values in its copy. Every later strobe takes them too, until software writes the registers again. The counters and STATUS are the core's and are not reset, and the counters keep counting. A read of them that the port takes before the 9th clk_reg edge after the release returns 0, and one taken on that edge or later returns the core's values. Events that the core raises in that time are kept and reported after the release.
    * - ``rst_tdec_n``
-     - The MCH FIFO is emptied on both sides and ``tdec_ready`` stays low until both sides are out of reset. The parser drops the transport block in progress. If an SDU was open on the MTCH stream, it is ended with an abort beat. PDCCH and PBCH work is not affected.
+     - The MCH FIFO is emptied on both sides and ``tdec_ready`` stays low until both sides are out of reset. The parser drops the transport block in progress. If an SDU was open on the MTCH stream, it is ended with an abort beat. Up to 3 beats of the SDU still leave after ``rst_tdec_n`` falls, and the abort beat follows them. PDCCH and PBCH work is not affected.
 
-Note that a reset request is first taken into the neighbouring domains, which stop reading the resetting domain before its registers are cleared. The clk_core and clk_reg domains are neighbours. The clk_tdec domain reaches the rest of the block only through the MCH FIFO, whose Gray pointers are synchronized. Each side of the FIFO is reset only by its own domain and empties itself when its synchronizer shows the other side in reset, on the second or third edge of its own clock.
+Note that a reset request is first taken into the neighbouring domains, which stop reading the resetting domain before its registers are cleared. The clk_core and clk_reg domains are neighbours. The clk_tdec domain reaches the rest of the block only through the MCH FIFO, whose Gray pointers are synchronized. Each side of the FIFO is reset only by its own domain and empties itself when its synchronizer shows the other side in reset, on the second or third edge of its own clock. After a reset of either side, ``tdec_ready`` rises at most 5 clk_tdec cycles after the later of the two releases.
 
 REG link (demapper to block, clk_core)
 --------------------------------------
@@ -96,9 +96,9 @@ One beat is one REG, four QPSK resource elements, so eight LLRs. LLR m of a beat
      - any
      - accepted and dropped (PHICH REGs, for example)
 
-A beat whose index lies outside its range is accepted and dropped, and its ``demap_last`` counts only for kinds 0, 1 and 3. A beat in the same cycle as ``sf_strobe`` belongs to the subframe that is ending. Each PCFICH beat adds to the correlation, so one sent twice counts twice. The demapper sends the REGs of the control region of a subframe after the strobe of that subframe, in any order, and ends them with ``demap_last`` on a beat of kind 0, 1 or 3. It sends the four PCFICH beats before the beat with ``demap_last``. A PDCCH beat sent twice overwrites the first. In subframe 0 it then sends the 60 PBCH beats of the frame, in any order, with ``demap_last`` on the last one.
+A beat whose index lies outside its range is accepted and dropped, and its ``demap_last`` counts only for kinds 0, 1 and 3. A beat in the same cycle as ``sf_strobe`` belongs to the subframe that is ending. Each PCFICH beat adds to the correlation, so one sent twice counts twice. The demapper sends the REGs of the control region of a subframe after the strobe of that subframe, in any order, and ends them with ``demap_last`` on a beat of kind 0, 1 or 3. It sends the four PCFICH beats before the beat with ``demap_last``. A PDCCH beat sent twice overwrites the first, and a REG of the control region that is not sent in its subframe holds undefined values. In subframe 0 it then sends the 60 PBCH beats of the frame, in any order, with ``demap_last`` on the last one.
 
-The block accepts one beat per cycle. ``demap_ready`` is low in reset, during the wake latency, and for at most 4 cycles after each strobe. Beats that arrive while no bank is filling (a skipped subframe, a disabled search, before the first strobe after a core reset, or after ``demap_last``) are accepted and dropped.
+The block accepts one beat per cycle. ``demap_ready`` is low in reset, during the wake latency, and for at most 4 cycles after each strobe. The wake latency follows every rise of ``demap_valid``, also one within or just after the 4 cycles after a strobe. Beats that arrive while no bank is filling (a skipped subframe, a disabled search, before the first strobe after a core reset, or after ``demap_last``) are accepted and dropped.
 
 Subframe strobe (clk_core)
 --------------------------
@@ -108,7 +108,7 @@ Subframe strobe (clk_core)
 At a strobe:
 
 1. If a bank is still filling (its subframe had no ``demap_last``), it is closed with no control region and queued for its summary behind any bank already waiting.
-2. If CTRL.pdcch_enable is 0, no bank is taken and the subframe gets no summary.
+2. If CTRL.pdcch_enable is 0, no bank is taken and the subframe gets no summary. CTRL.pdcch_enable is read on the clk_core edge after the one that samples ``sf_strobe``.
 3. Otherwise the subframe takes an empty bank: the one other than the bank taken by the last strobe that took one, else that bank. Bank 0 is taken first after a core reset. The bank's context takes the SFN, the subframe number and a copy of the search configuration (CELL, REG_COUNT, DCI_SIZE, SEARCH, C_RNTI, RNTI0 to RNTI3, and in the final revision SC_RNTI, SCMCCH and the G-RNTI table). The copy takes the configuration as it stands two clk_core cycles after the strobe, so a register write takes effect from the next strobe.
 4. If no bank is empty, the subframe is skipped. Its beats are accepted and dropped, and it is added to the skip record (below).
 5. In subframe 0, with CTRL.pbch_enable set, the PBCH store slot SFN mod 4 is marked invalid and takes this frame's PBCH beats until the frame's last beat or the next strobe. The cell ID for PBCH is the one that this strobe copies.
@@ -171,7 +171,7 @@ Every accepted candidate posts one DCI message.
 PBCH decoding
 -------------
 
-PBCH uses the same rate matching and decoder with A = 24 and K = 40. A frame's 480 PBCH bits are bits 480 f to 480 f + 479 of the 1,920 bits of 36.212 section 5.3.1, where f is the frame's position in the 40 ms PBCH period, and they are scrambled with c(n) of 36.211 section 7.2 at n = 480 f + (bit of the frame), with c_init = N_ID, the cell ID that the strobe of the newest frame copied (a job descrambles all its frames with it).
+PBCH uses the same rate matching and decoder with A = 24 and K = 40. A frame's 480 PBCH bits are bits 480 f to 480 f + 479 of the 1,920 bits of 36.212 section 5.3.1, where f is the frame's position in the 40 ms PBCH period, and they are scrambled with c(n) of 36.211 section 7.2 at n = 480 f + (bit of the frame), with c_init = N_ID, the cell ID that the strobe of the newest frame copied (a job descrambles all its frames with it). Descrambling is as for PCFICH.
 
 ``demap_last`` on the last PBCH beat of a frame stores the frame with its SFN and starts the PBCH job, which runs when no bank is full or being searched. A job takes at most 12,000 cycles, so the strobe of the next subframe 0 must come at least 12,000 cycles after the last PBCH beat (in operation it comes 10 ms later). A strobe that marks a slot invalid while the job reads it ends the job with a MIB message whose found bit is 0. For the newest frame with SFN s, the job tries the positions f = 0, 1, 2, 3 in turn. Position f needs the frames s - f to s, all stored and valid, and stops the job when one is missing. It combines them as frames at positions 0 to f, so E = 480 (f + 1) soft bits e(k), and decodes K = 40. The remainder is compared with 0x0000, 0xFFFF and 0x5555 (one, two and four antenna ports, 36.212 section 5.3.1.1). The first position whose remainder matches ends the job with a MIB message that reports it. If none matches, the job ends with a MIB message whose found bit is 0.
 
@@ -324,7 +324,7 @@ A transport block is a descriptor beat with ``tdec_first`` followed by ceil(L / 
    * - [12:0]
      - length L in bytes
 
-The block accepts one beat per clk_tdec cycle while its FIFO has room. A block is dropped, and counted in CNT_MCH, when its CRC failed, when it has more than 16 MAC subheaders (padding subheaders included), or when its subheaders and lengths don't fit in L bytes. These are decided before any of its SDU bytes leave. A block whose beat count doesn't match L (a ``tdec_first`` or ``tdec_last`` in the wrong place) is counted as a format drop when the mismatch is seen: SDUs already completed stay delivered, an SDU in progress ends with an abort beat, and the rest is dropped. A ``tdec_first`` inside a block ends that block and starts the next one. Beats outside a block are dropped without counting, and so is a block cut by a reset. CTRL.mch_enable and the MCCH register are read when a block's descriptor is parsed, and with mch_enable at 0 the block is accepted and dropped without counting.
+The block accepts one beat per clk_tdec cycle while its FIFO has room. A block is dropped, and counted in CNT_MCH, when its CRC failed, when it has more than 16 MAC subheaders (padding subheaders included), or when its subheaders and lengths don't fit in L bytes. These are decided before any of its SDU bytes leave. A block with L = 0 holds no subheader, and with a passed CRC it counts as passed. A block whose beat count doesn't match L (a ``tdec_first`` or ``tdec_last`` in the wrong place) is counted as a format drop when the mismatch is seen. A ``tdec_first`` inside a block ends that block and starts the next one. Any other beat that shows a wrong beat count is dropped with the rest of the block. SDUs whose bytes all came before the mismatch are delivered, an open SDU ends with an abort beat, and the block's other SDUs leave no beats. A dropped block is counted once, for CRC if its CRC failed and for format otherwise. Beats outside a block are dropped without counting, and so is a block cut by a reset. CTRL.mch_enable and the MCCH register are read when a block's descriptor is parsed, and with mch_enable at 0 the block is accepted and dropped without counting.
 
 MTCH stream (block to sink, clk_core)
 -------------------------------------
@@ -361,7 +361,7 @@ An abort beat has ``mtch_tlast`` = 1, ``mtch_tuser[3]`` = 1, ``mtch_tkeep`` = 0 
 Register port (AXI4-Lite, clk_reg)
 ----------------------------------
 
-The register port is an AXI4-Lite slave with 12-bit byte addresses and 32-bit data: ``csr_aw*``, ``csr_w*``, ``csr_b*``, ``csr_ar*`` and ``csr_r*`` as in the AXI4 specification, without the PROT signals, and ``csr_irq``, the OR of the enabled interrupt status bits. Accesses are word-wide; ``csr_wstrb`` selects the bytes that a write changes. The slave takes a write when both ``csr_awvalid`` and ``csr_wvalid`` are high and no write response is waiting, and a read when ``csr_arvalid`` is high and no read response is waiting. Both responses are OKAY. An address with no register reads 0 and ignores writes. A read and a write in the same cycle are both taken. If they name the same register, the read returns the value from before the write.
+The register port is an AXI4-Lite slave with 12-bit byte addresses and 32-bit data: ``csr_aw*``, ``csr_w*``, ``csr_b*``, ``csr_ar*`` and ``csr_r*`` as in the AXI4 specification, without the PROT signals, and ``csr_irq``, the OR of the enabled interrupt status bits. Accesses are word-wide; ``csr_wstrb`` selects the bytes that a write changes. The slave takes a write on the second clk_reg edge at which ``csr_awvalid`` and ``csr_wvalid`` are both high with no write response waiting, and a read on the second edge at which ``csr_arvalid`` is high with no read response waiting. Both responses are OKAY. An address with no register reads 0 and ignores writes. A read and a write in the same cycle are both taken. If they name the same register, the read returns the value from before the write.
 
 .. list-table::
    :header-rows: 1
@@ -412,7 +412,7 @@ The register port is an AXI4-Lite slave with 12-bit byte addresses and 32-bit da
      - 0
    * - 0x040
      - IRQ_STATUS (write 1 to clear)
-     - [0] summary posted, [1] MIB message posted, [2] MCCH occasion strobe, [3] MCH block dropped, [4] subframe skipped
+     - [0] subframe summary posted, [1] MIB message posted, [2] MCCH occasion strobe, [3] MCH block dropped, [4] subframe skipped
      - 0
    * - 0x044
      - IRQ_ENABLE
@@ -447,7 +447,7 @@ The register port is an AXI4-Lite slave with 12-bit byte addresses and 32-bit da
      - [15:0] G-RNTI, [16] enable
      - 0
 
-In the base revision the final-revision offsets have no register. Counters saturate, and the core clears them at its reset. A message is posted when it enters the two-message output queue of the DCI link, and that is when its counter and interrupt bit count. CNT_SUBFRAME[15:0] counts subframe summaries and [31:16] skipped subframes, each at its strobe, which also raises interrupt bit 4. Interrupt bit 2 is raised at every strobe of an MCCH occasion, whatever CTRL.pdcch_enable holds. STATUS[1:0] holds the CFI of the last summary (0 after one with no control region). An interrupt status bit is set by its event and cleared by writing 1. An event and a clearing write in the same cycle leave the bit set. Each event reaches the register domain exactly once, whatever the phase of clk_reg at which the core raised it.
+In the base revision the final-revision offsets have no register. Counters saturate, and the core clears them at its reset. A message is posted when it enters the two-message output queue of the DCI link, and that is when its counter and interrupt bit count. CNT_SUBFRAME[15:0] counts subframe summaries, and [31:16] counts each skipped subframe at its strobe, which also raises interrupt bit 4. Interrupt bit 2 is raised at every strobe of an MCCH occasion, whatever CTRL.pdcch_enable holds. CNT_SUBFRAME[31:16] counts the skip at most 4 clk_core cycles after the edge that samples ``sf_strobe``, and bits 4 and 2 are set at most 6 and 7 cycles after it. STATUS[1:0] holds the CFI of the last summary (0 after one with no control region). An interrupt status bit is set by its event and cleared by writing 1. An event and a clearing write in the same cycle leave the bit set. Each event reaches the register domain exactly once, whatever the phase of clk_reg at which the core raised it.
 
 An MCCH occasion is a subframe whose SFN mod period equals the offset and whose subframe is set in sf-AllocInfo (36.331, MBSFN-AreaInfo). An SC-MCCH occasion (final) is a subframe whose SFN mod period equals the offset and whose subframe number equals the first subframe.
 
