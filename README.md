@@ -88,7 +88,7 @@ The test command, which CI runs through .ci/run:
 
     make ci
 
-It runs `signoff run` with lock, design, bench, coverage and mutants on the base revision and lock, design, bench and coverage on the final one, the flow through placement of the base revision with the floorplan check, and `signoff run --early` on the placed base and the synthesized final revision.
+It runs `signoff run` with lock, design, bench, coverage and mutants on the base revision and lock, design, bench and coverage on the final one, the flow through placement of the base revision with the floorplan check and `make check-reset-paths-bad`, and `signoff run --early` on the placed base and the synthesized final revision.
 
 | Command | What it does |
 |---|---|
@@ -109,6 +109,7 @@ It runs `signoff run` with lock, design, bench, coverage and mutants on the base
 | `make REV=final cts-probe` | builds the clock trees of the placed design with other tree builder settings, and `cts-probe-free` with the flow's own free-running branches, and reports the power of their ungated part |
 | `make REV=base balance-probe` | runs the first ECO round's clk_reg balance step on the signed-off database and prints the offset before and after, writing nothing |
 | `make REV=base check-xprop check-gating check-clocks check-scan` | the project's own checks, each with a `-bad` target that shows it failing |
+| `make REV=base check-reset-paths` | the paths from the reset request registers (functional mode) and the reset ports (scan shift) through clear pins to the ports, at both corners of the ECO stage's extraction, with OpenSTA's clear arcs on, which sign-off's timing leaves off; `check-reset-paths-bad` gives csr_awready a 16 ns output delay on the placed database and must fail |
 | `make REV=base check-idle-power` | idle against workload standard-cell power on the routed netlist of either revision, every pin annotated from the bench's runs, with the largest instance groups of the idle run (about 8 minutes on the base revision's database, of which about 3 minutes build the bench); `check-idle-power-bad` lets the workload stand for idle, `check-idle-power-bad-trace` leaves clock pins without activity |
 | `tb/run_local.sh base` | the twelve bench runs in Verilator, for work between sign-off runs |
 | `python3 model/make_cases.py` | regenerates tests/cases from the reference model |
