@@ -5,7 +5,7 @@ import random
 
 from lte import search_space_y, candidate_cce
 from transmitter import Dci, control_region, pbch_frame, pack_llrs, descriptor, transport_block_words
-from receiver import Case, Expected, lane_bits
+from receiver import Case, Expected, lane_bits, RELEASE_EXACT
 
 SPACING = 32000
 REGION_DELAY = 200
@@ -75,8 +75,9 @@ class Builder:
     def control(self, time, op, argument=0):
         self.case.control.append((time, op, argument))
 
-    def reset(self, time, core=False, reg=False, tdec=False, cycles=20):
-        argument = int(core) | (int(reg) << 1) | (int(tdec) << 2) | (cycles << 8)
+    # With exact, the release comes between the edges of cycles time + cycles and the next.
+    def reset(self, time, core=False, reg=False, tdec=False, cycles=20, exact=False):
+        argument = int(core) | (int(reg) << 1) | (int(tdec) << 2) | (cycles << 8) | (RELEASE_EXACT if exact else 0)
         self.control(time, 3, argument)
         return time + cycles
 

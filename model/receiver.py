@@ -20,6 +20,15 @@ RESET_MARGIN = 300
 RESET_REACH = 8
 RESET_MINIMUM = 8
 CORE_WAKE = 3
+
+# An exact release (bit 16 of a reset record's argument) comes between the edges of cycles time + cycles and the
+# next, where a plain one may come an edge later. It can end the pulse up to most of a cycle short of its length, so
+# it needs one cycle more.
+RELEASE_EXACT = 1 << 16
+
+# tdec_ready may stay high for three clk_tdec edges after a core reset takes effect, so MCH beats keep this much
+# farther from a core reset than REG link beats.
+TDEC_REACH = 4
 CSR_RECORD_CYCLES = 24
 POST_REACH = 40
 QUEUE_DEPTH = 2
@@ -71,21 +80,25 @@ def resets_of(case):
     for time, op, argument in case.control:
         if op == 3:
             reset = {'time': time, 'core': bool(argument & 1), 'reg': bool(argument & 2),
-                     'tdec': bool(argument & 4), 'cycles': (argument >> 8) & 0xFF}
-            if reset['cycles'] < RESET_MINIMUM:
+                     'tdec': bool(argument & 4), 'cycles': (argument >> 8) & 0xFF,
+                     'exact': bool(argument & RELEASE_EXACT)}
+            if reset['cycles'] < RESET_MINIMUM + reset['exact']:
                 raise StimulusError('%s: reset at %d lasts %d cycles, fewer than %d'
-                                    % (case.name, time, reset['cycles'], RESET_MINIMUM))
+                                    % (case.name, time, reset['cycles'], RESET_MINIMUM + reset['exact']))
+
+            # earliest strobe record, which the third clk_core edge after the release samples
+            reset['end'] = time + reset['cycles'] + CORE_WAKE - reset['exact']
             resets.append(reset)
     return resets
 
 
 # inputs that may transfer before or after a core reset takes effect
-def check_reset_reach(case, times, what):
+def check_reset_reach(case, times, what, reach=RESET_REACH):
     for reset in resets_of(case):
         if not reset['core']:
             continue
         for time in times:
-            if reset['time'] <= time <= reset['time'] + RESET_REACH:
+            if reset['time'] <= time <= reset['time'] + reach:
                 raise StimulusError('%s: %s at %d while the core reset at %d takes effect'
                                     % (case.name, what, time, reset['time']))
 
@@ -213,7 +226,8 @@ class ControlModel:
         self.pbch_open = None
         self.last_frame = None
         self.store = [{'valid': False, 'sfn': None, 'cell_id': 0, 'beats': {}} for _ in range(4)]
-        self.skip = None
+        self.skip_open = None
+        self.skip_records = {}
         self.newest_holder = None
         self.occupancy = 0
         self.waiting_strobe = True
@@ -225,10 +239,11 @@ class ControlModel:
     def _event(self, kind, low, high, value=1):
         self.events.append((kind, low, high, value))
 
-    # unit durations, zero or the specification's upper bounds
+    # Unit durations, the least or the specification's upper bounds. The least search still gives each trellis step
+    # of every blind decode a cycle of its own, which is the most that 64 add-compare-select units can do.
     def _search_duration(self, result):
         if not self.worst:
-            return 0
+            return sum(max(2 * k, k + 64) for k in result['k_list'])
         cycles = 2 * result['n_reg'] + 200
         for k in result['k_list']:
             steps = max(2 * k, k + 64)
@@ -275,7 +290,7 @@ class ControlModel:
     # demapper beats in order, one a cycle, held off during a core reset
     def _demap_times(self):
         check_reset_reach(self.case, [record[0] for record in self.case.demap], 'a REG link beat')
-        windows = [(r['time'], r['time'] + r['cycles'] + CORE_WAKE) for r in resets_of(self.case) if r['core']]
+        windows = [(r['time'], r['end']) for r in resets_of(self.case) if r['core']]
         previous = -1
         result = []
         for time, last, kind, index, data, exact in self.case.demap:
@@ -402,13 +417,13 @@ class ControlModel:
                 continue
             self.cfi_log.append((finish, (message.header >> 44) & 3))
 
-            # the bank empties with its summary, and a skip record anchored on it follows at once
+            # the bank empties with its summary, and the skip record anchored on it follows at once
             self.banks[current['bank']].state = 'empty'
             self._log_banks(finish)
-            if self.skip is not None and self.skip['anchor'] == current['strobe_id']:
-                header, payload = skipped_message(self.skip['sfn'], self.skip['subframe'], self.skip['count'])
-                messages.insert(0, Message(('skip', self.skip['first_id']), None, header, payload, 'skip'))
-                self.skip = None
+            record = self.skip_records.pop(current['strobe_id'], None)
+            if record is not None:
+                header, payload = skipped_message(record['sfn'], record['subframe'], record['count'])
+                messages.insert(0, Message(('skip', record['first_id']), None, header, payload, 'skip'))
         self.free_at = finish
         self.current = None
 
@@ -434,7 +449,7 @@ class ControlModel:
                 if message.xfer is None:
                     message.xfer = -1
             self.messages = [m for m in self.messages if m.xfer >= 0]
-            end = time + reset['cycles'] + CORE_WAKE
+            end = reset['end']
             self._reset_state(end)
             self.free_at = end
             self.core_reset_until = end
@@ -469,12 +484,14 @@ class ControlModel:
                 if self.banks[index].state == 'empty':
                     chosen = index
                     break
+            # A skip opens a record on the newest holder, and later skips add to it until a subframe takes a bank.
             if chosen is None:
-                if self.skip is None:
-                    self.skip = {'sfn': sfn, 'subframe': subframe, 'count': 1, 'anchor': self.newest_holder,
-                                 'first_id': strobe_id}
+                if self.skip_open is None:
+                    assert self.newest_holder not in self.skip_records
+                    self.skip_open = {'sfn': sfn, 'subframe': subframe, 'count': 1, 'first_id': strobe_id}
+                    self.skip_records[self.newest_holder] = self.skip_open
                 else:
-                    self.skip['count'] = min(self.skip['count'] + 1, 65535)
+                    self.skip_open['count'] = min(self.skip_open['count'] + 1, 65535)
                 self._event('skip', time, time + 24)
                 self._event('irq', time, time + 24, 1 << 4)
             else:
@@ -488,6 +505,7 @@ class ControlModel:
                 self.filling = chosen
                 self.last_taken = chosen
                 self.newest_holder = strobe_id
+                self.skip_open = None
             self._log_banks(time)
 
         # open the PBCH slot, at least a job's length after the last frame unless the strobe surely cuts its job
@@ -555,7 +573,7 @@ class MchModel:
 
     def _times(self):
         resets = resets_of(self.case)
-        windows = [(r['time'], r['time'] + r['cycles'] + CORE_WAKE) for r in resets if r['core'] or r['tdec']]
+        windows = [(r['time'], r['end']) for r in resets if r['core'] or r['tdec']]
         stalls = []
         level, since = 1, 0
         random_windows = []
@@ -587,7 +605,7 @@ class MchModel:
                         effective = end
             else:
                 effective = max(time, previous + 1.2)
-            check_reset_reach(self.case, [effective], 'an MCH link beat')
+            check_reset_reach(self.case, [effective], 'an MCH link beat', RESET_REACH + TDEC_REACH)
             for start, end in windows:
                 if start <= effective < end:
                     effective = end
@@ -639,8 +657,8 @@ class MchModel:
         self.block = None
         self.open_sdu = None
         if reset['core']:
-            self._abort(time + reset['cycles'] + CORE_WAKE, ('abort', 'core', time))
-            self.events.append(('core_reset', time, time + reset['cycles'] + CORE_WAKE, 0))
+            self._abort(reset['end'], ('abort', 'core', time))
+            self.events.append(('core_reset', time, reset['end'], 0))
 
     # mark the newest beats of a cut SDU, which the parser may still hold
     def _flag_tail(self, element_key):
@@ -818,7 +836,7 @@ class Expected:
         self.registers = RegisterLog(case, revision)
         self.controls = [ControlModel(case, self.registers, revision, worst).run() for worst in (False, True)]
         self.mchs = [MchModel(case, self.registers, slow).run() for slow in (False, True)]
-        self.core_resets = [(r['time'], r['time'] + r['cycles'] + CORE_WAKE) for r in resets_of(case) if r['core']]
+        self.core_resets = [(r['time'], r['end']) for r in resets_of(case) if r['core']]
         self.dci = self._merge_messages()
         self.mtch = self._merge_beats()
         self.reads = self._reads()

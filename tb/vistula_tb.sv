@@ -19,6 +19,9 @@ module vistula_tb;
 
     // clk_tdec cycles after both sides leave reset in which the FIFO's write side may still learn of the release
     localparam TDEC_WAKE_CYCLES = 16;
+
+    // clk_tdec edges after a core reset takes effect on which tdec_ready may still fall
+    localparam TDEC_READY_EDGES = 3;
     localparam [16:0] NO_SOURCE = 17'h1FFFF;
     localparam RESET_REACH_CYCLES = 8;
     localparam RESET_MIN_CYCLES = 8;
@@ -402,8 +405,9 @@ module vistula_tb;
             if (control_records[i][63:56] < 8'h01 || control_records[i][63:56] > 8'h05) begin
                 fail($sformatf("control.hex record %0d has unknown op %02h", i, control_records[i][63:56]));
             end
-            if (control_records[i][63:56] == 8'h03 && control_records[i][15:8] < RESET_MIN_CYCLES) begin
-                fail($sformatf("control.hex record %0d pulses a reset for fewer than %0d cycles", i, RESET_MIN_CYCLES));
+            if (control_records[i][63:56] == 8'h03 && control_records[i][15:8] < RESET_MIN_CYCLES + control_records[i][16]) begin
+                fail($sformatf("control.hex record %0d pulses a reset for fewer than %0d cycles", i,
+                               RESET_MIN_CYCLES + control_records[i][16]));
             end
             if (control_records[i][63:56] == 8'h05 && end_time < 0) begin
                 end_time = int'(control_records[i][55:32]);
@@ -449,8 +453,10 @@ module vistula_tb;
     int tdec_pulses = 0;
     int core_resets = 0;
 
-    // Pulse resets off the clock edges
-    task automatic pulse_resets(input logic [2:0] mask, input int length);
+    // Pulse resets off the clock edges. An exact pulse is released between
+    // the edge of its length and the next, so that the strobes after it can
+    // be timed to the edge.
+    task automatic pulse_resets(input logic [2:0] mask, input int length, input bit exact);
         string names;
         realtime fall_ns;
 
@@ -468,15 +474,15 @@ module vistula_tb;
         if (mask[2]) rst_tdec_n = 1'b0;
         if (mask[0]) core_resets++;
         fall_ns = $realtime;
-        $display("cycle %0d: reset%s asserted for %0d cycles", cycle, names, length);
+        $display("cycle %0d: reset%s asserted for %0d cycles%s", cycle, names, length, exact ? ", released exactly" : "");
 
         // check that clk_tdec went quiet at once
         #0.001;
         if (mask[2] && tdec_ready !== 1'b0) fail("tdec_ready high just after rst_tdec_n fell");
 
-        // release off the edges, no sooner than the length after the fall
+        // release off the edges, a plain pulse no sooner than the length after the fall
         repeat (length) @(posedge clk_core);
-        if ($realtime + off_edge_delay() < fall_ns + length * core_period) @(posedge clk_core);
+        if (!exact && $realtime + off_edge_delay() < fall_ns + length * core_period) @(posedge clk_core);
         #(off_edge_delay());
         if (mask[0]) core_pulses--;
         if (mask[1]) reg_pulses--;
@@ -524,8 +530,20 @@ module vistula_tb;
     int mch_consumed = 0;
     int tdec_quiet = 0;
 
-    // tdec_ready falls when a core reset takes effect and stays low until both sides are out of reset
+    // clk_tdec edges since the core reset took effect, counted up to one past TDEC_READY_EDGES
+    int core_reach_edges = 0;
+
+    // tdec_ready falls soon after a core reset takes effect and stays low until both sides are out of reset
     always @(posedge clk_tdec) begin
+        bit core_held;
+
+        if (!core_in_reset()) begin
+            core_reach_edges = 0;
+        end else if (core_reach_edges <= TDEC_READY_EDGES) begin
+            core_reach_edges = core_reach_edges + 1;
+        end
+        core_held = core_reach_edges > TDEC_READY_EDGES;
+
         if (tdec_in_reset() || core_in_reset() || !rst_core_n || !rst_tdec_n) begin
             tdec_quiet = 0;
         end else if (tdec_quiet < TDEC_WAKE_CYCLES) begin
@@ -537,14 +555,14 @@ module vistula_tb;
         if (started && tdec_quiet == TDEC_WAKE_CYCLES && tdec_valid && !tdec_ready && tdec_sent == mch_consumed) begin
             fail($sformatf("tdec_ready low with a beat offered and all %0d accepted beats gone from the FIFO", tdec_sent));
         end
-        if ((tdec_in_reset() || core_in_reset()) && tdec_valid && tdec_ready) begin
+        if ((tdec_in_reset() || core_held) && tdec_valid && tdec_ready) begin
             fail("MCH beat transferred while the core or clk_tdec reset is in effect");
         end
         if (tdec_in_reset() && tdec_ready !== 1'b0) begin
             fail("tdec_ready high while clk_tdec is in reset");
         end
-        if (core_in_reset() && tdec_ready !== 1'b0) begin
-            fail("tdec_ready high while clk_core is in reset");
+        if (core_held && tdec_ready !== 1'b0) begin
+            fail($sformatf("tdec_ready high more than %0d clk_tdec edges after the core reset took effect", TDEC_READY_EDGES));
         end
         if (outputs_judged && $isunknown(tdec_ready)) begin
             fail("unknown value on tdec_ready");
@@ -666,7 +684,7 @@ module vistula_tb;
                         automatic logic [2:0] mask = argument[2:0];
                         automatic int length = (argument[15:8] == 8'd0) ? 1 : int'(argument[15:8]);
                         fork
-                            pulse_resets(mask, length);
+                            pulse_resets(mask, length, argument[16]);
                         join_none
                     end
                     8'h04: stall_percent = int'(argument[7:0]);
