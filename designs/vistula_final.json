@@ -86,7 +86,10 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_tdec",
-      "+test=irq"
+      "+test=irq",
+      "+test=pcfich_repeat",
+      "+test=reset_strobe",
+      "+test=skip_order"
     ]
   },
   "spec": "doc/interface.rst",

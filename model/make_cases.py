@@ -7,9 +7,10 @@ import sys
 import time as clock
 
 from cases import Builder, SPACING, PBCH_DELAY, PBCH_SPACING, reg_counts, dci_sizes, write_case, check_sent
-from receiver import PBCH_CUT_SURE
-from transmitter import mac_pdu, pcfich_llrs, pcfich_near_tie, pack_llrs, last_copy_soft
-from lte import bits_of
+from receiver import PBCH_CUT_SURE, llrs_of
+from transmitter import mac_pdu, pcfich_llrs, pcfich_mixed, pcfich_near_tie, pack_llrs, last_copy_soft
+from decoder import descramble
+from lte import bits_of, gold_sequence, pcfich_c_init
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests', 'cases')
 SI, P_RNTI = 0xFFFF, 0xFFFE
@@ -878,6 +879,153 @@ def irq(final=False):
     return b, b.finish(time + 200)
 
 
+# class totals n mod 3 of the descrambled PCFICH LLRs of some beats
+def pcfich_totals(beats, cell_id, subframe):
+    sequence = gold_sequence(pcfich_c_init(subframe, cell_id), 32)
+    totals = [0, 0, 0]
+    for kind, q, data in beats:
+        if kind == 1 and q < 4:
+            for m, llr in enumerate(llrs_of(data)):
+                totals[(8 * q + m) % 3] += descramble(llr, sequence[8 * q + m])
+    return totals
+
+
+# CFI from class totals held in a two's-complement register of the given width, or exactly with none
+def held_cfi(totals, width=None):
+    if width is not None:
+        half = 1 << (width - 1)
+        totals = [(total + half) % (2 * half) - half for total in totals]
+    return 1 + totals.index(max(totals))
+
+
+def pcfich_repeat():
+    b = Builder('pcfich_repeat', seed=121)
+    cell = 251
+    b.configure(16, CELL=cell, **reg_counts(20, 40, 60), SEARCH=0, CTRL=1)
+    sfn = 0
+    widths = range(12, 27)
+
+    # every code word at full scale with each beat twice, the first with both copies in a row
+    heads = []
+    for cfi in (1, 2, 3):
+        llrs = pcfich_llrs(cell, cfi - 1, cfi, 127)
+        beats = [(1, q, pack_llrs(llrs[8 * q:8 * q + 8])) for q in range(4)]
+        heads.append([beat for beat in beats for _ in range(2)] if cfi == 1 else beats + beats)
+
+    # 25 and 300 sets of four beats, each set a code word with magnitudes drawn from low to high
+    def sets(subframe, plan):
+        beats = []
+        for cfi, count, low, high in plan:
+            for _ in range(count):
+                llrs = pcfich_mixed(cell, subframe, cfi, b.rng, low, high)
+                quads = [0, 1, 2, 3]
+                b.rng.shuffle(quads)
+                beats.append([(1, q, pack_llrs(llrs[8 * q:8 * q + 8])) for q in quads])
+        b.rng.shuffle(beats)
+        return [beat for group in beats for beat in group]
+
+    heads.append(sets(3, [(3, 15, 90, 127), (2, 10, 100, 127)]))
+    heads.append(sets(4, [(1, 170, 40, 127), (3, 130, 100, 128)]))
+
+    # Strong CFI 1 sets with weak CFI 3 sets among them, four to one, eight variants of each. Take the fewest sets
+    # from 24,000 up whose totals give a wrong CFI in a register of every width below 27 bits.
+    strong = [pcfich_mixed(cell, 5, 1, b.rng, 100, 128) for _ in range(8)]
+    weak = [pcfich_mixed(cell, 5, 3, b.rng, 1, 127) for _ in range(8)]
+    words = [[(1, q, pack_llrs(llrs[8 * q:8 * q + 8])) for q in range(4)] for llrs in strong + weak]
+    parts = [pcfich_totals(word, cell, 5) for word in words]
+    pattern = [0, 1, 2, 3, 8, 4, 5, 6, 7, 9, 0, 1, 2, 3, 10, 4, 5, 6, 7, 11, 0, 1, 2, 3, 12, 4, 5, 6, 7, 13,
+               0, 1, 2, 3, 14, 4, 5, 6, 7, 15]
+    order = []
+    totals = [0, 0, 0]
+    while len(order) < 24000 or any(held_cfi(totals, width) == held_cfi(totals) for width in widths):
+        if 4 * len(order) > 174000:
+            raise ValueError('pcfich_repeat: no set count below 43,500 reaches every width')
+        word = pattern[len(order) % len(pattern)]
+        order.append(word)
+        totals = [total + part for total, part in zip(totals, parts[word])]
+    heads.append([beat for k in order for beat in words[k]])
+
+    time = 2000
+    covered = set()
+    for subframe, pcfich in enumerate(heads):
+        b.strobe(time, sfn, subframe)
+        pdcch = [(0, i, b.rng.getrandbits(64)) for i in range(60)]
+        end = b.beats(time + 200, pdcch + pcfich + [(3, 0, 0)])
+        totals = pcfich_totals(pcfich, cell, subframe)
+        covered |= {width for width in widths if held_cfi(totals, width) != held_cfi(totals)}
+        time = max(time + 4000, end + 2000)
+    if covered != set(widths):
+        raise ValueError('pcfich_repeat: totals of %s bits give the right CFI in every subframe'
+                         % sorted(set(widths) - covered))
+
+    for name in ('CNT_SUBFRAME', 'STATUS'):
+        time = b.read(time, name)
+    return b, b.finish(time + 200)
+
+
+def reset_strobe():
+    b = Builder('reset_strobe', seed=131)
+    b.configure(16, CTRL=1, **reg_counts(40, 50, 60), DCI_SIZE=0x32281E14, SEARCH=0x0D, RNTI0=COMMON | SI)
+    sfn = 300
+
+    # a subframe in normal operation, which leaves bank 1 to be taken next
+    time = 2000
+    b.strobe(time, sfn, 1)
+    dcis = place(b, sfn, 1, 2, [(0, 0, 4, SI)])
+    b.region(time, sfn, 1, 2, dcis)
+
+    # Reset the core alone and strobe so that the third to the seventh clk_core edge after the release samples
+    # sf_strobe. The subframe must take bank 0 with the configuration programmed before the reset.
+    for n, (edge, cycles, cfi, size_index) in enumerate(((3, 9, 1, 0), (4, 20, 2, 1), (5, 13, 3, 0), (6, 16, 1, 1),
+                                                         (7, 11, 2, 0))):
+        time += 12000
+        release = b.reset(time, core=True, cycles=cycles, exact=True)
+        strobe = release + edge - 1
+        b.strobe(strobe, sfn + 1 + n, 1)
+        dcis = place(b, sfn + 1 + n, 1, cfi, [(0, size_index, 4, SI)])
+        b.region(strobe, sfn + 1 + n, 1, cfi, dcis)
+        time = strobe
+
+    time += 12000
+    for name in ('CNT_SUBFRAME', 'CNT_DCI'):
+        time = b.read(time, name)
+    return b, b.finish(time + 200)
+
+
+def skip_order():
+    b = Builder('skip_order', seed=141)
+    c_rnti = 0x2B7D
+    b.configure(16, CTRL=1, **reg_counts(1000, 1000, 1000), **dci_sizes(64, 64, 64, 64), SEARCH=0xFF, C_RNTI=c_rnti)
+    sfn = 100
+    wishes = [(1, 0, 2, c_rnti)]
+
+    def subframe(time, number):
+        b.strobe(time, sfn, number)
+        dcis = place(b, sfn, number, 2, wishes)
+        return b.region(time, sfn, number, 2, dcis)
+
+    # The model gives each search of 44 blind decodes at K = 80 from 7,040 to 30,400 cycles. With dci_ready low, 100.1
+    # stops on its summary behind two DCIs and holds bank 0, so 100.3 finds both banks held and opens a record on 100.2.
+    b.control(2150, 1, 0)
+    subframe(2000, 1)
+    subframe(4000, 2)
+    b.strobe(6000, sfn, 3)
+
+    # After the release 100.1 ends, and 100.2, which runs for at least 7,040 cycles, stops on the queue again
+    b.control(36000, 1, 1)
+    b.control(38000, 1, 0)
+
+    # 100.4 takes bank 0 once 100.1's summary is queued and closes the record, so 100.5 opens one on 100.4
+    subframe(68000, 4)
+    b.strobe(70000, sfn, 5)
+    b.control(72000, 1, 1)
+
+    time = 130000
+    for name in ('CNT_SUBFRAME', 'CNT_DCI'):
+        time = b.read(time, name)
+    return b, b.finish(time + 200)
+
+
 RUNS = {
     'workload': workload,
     'idle': idle,
@@ -891,6 +1039,9 @@ RUNS = {
     'reset_reg': reset_reg,
     'reset_tdec': reset_tdec,
     'irq': irq,
+    'pcfich_repeat': pcfich_repeat,
+    'reset_strobe': reset_strobe,
+    'skip_order': skip_order,
     'levels_final': lambda: levels(final=True),
     'irq_final': lambda: irq(final=True),
 }

@@ -173,6 +173,17 @@ def pcfich_llrs(cell_id, subframe, cfi, amplitude):
     return [amplitude if bit == sequence[n] else -amplitude for n, bit in enumerate(CFI_CODEWORDS[cfi])]
 
 
+# 32 PCFICH LLRs of one CFI with descrambled magnitudes drawn from low to high. A magnitude of 128 gives -128 only
+# where the scrambling bit is 0, since descrambling turns a -128 under a 1 into +127.
+def pcfich_mixed(cell_id, subframe, cfi, rng, low, high=127):
+    sequence = gold_sequence(pcfich_c_init(subframe, cell_id), 32)
+    values = []
+    for bit, c in zip(CFI_CODEWORDS[cfi], sequence):
+        magnitude = rng.randint(low, high)
+        values.append(-min(magnitude, 128 - c) if bit else min(magnitude, 127))
+    return [scramble_soft(value, c) for value, c in zip(values, sequence)]
+
+
 # PCFICH LLRs whose correlations are as close as the tie rule allows. The CFI's class of positions n mod 3 leads
 # each lower CFI's by one and ties with each higher CFI's, so one descrambled LLR that moves against this order by
 # any amount changes the CFI. Positions whose move flips the CFI when their scrambling bit is inverted are chosen
