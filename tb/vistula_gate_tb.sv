@@ -108,3 +108,63 @@ bind sg13g2_slgcp_1 root_gate_idle_check idle_check (.clk(CLK), .enable(GATE), .
 `ROOT_GATE(control, {scheduler_busy, head_valid, pb_frame_ready, dci_valid})
 `ROOT_GATE(mch, {parser_busy, fifo_not_empty, mtch_tvalid, fifo_reset})
 `ROOT_GATE(status, {strobe, event_strobe, scheduler_busy, enable_control, parser_busy, enable_mch, status_busy, config_block})
+
+// Check that each side of the MCH FIFO moves only on its own clock's edges,
+// so that a reset reaches it only through a synchronizer of that side. The
+// read side may move off its edges only while the core and register ports are
+// both low, as at power-on, and tdec_ready only while rst_tdec_n is low.
+module fifo_edge_check (
+    input logic clk_core,
+    input logic clk_tdec,
+    input logic fifo_reset,
+    input logic rd_valid,
+    input logic tdec_ready
+);
+
+    realtime core_edge = -1.0;
+    realtime tdec_edge = -1.0;
+
+    always @(posedge clk_core) core_edge = $realtime;
+    always @(posedge clk_tdec) tdec_edge = $realtime;
+
+    function automatic bit core_side_free();
+        return !vistula_gate_tb.bench.reset_applied
+            || (!vistula_gate_tb.bench.rst_core_n && !vistula_gate_tb.bench.rst_reg_n);
+    endfunction
+
+    function automatic bit tdec_side_free();
+        return !vistula_gate_tb.bench.reset_applied || !vistula_gate_tb.bench.rst_tdec_n;
+    endfunction
+
+    // Report the port levels with the time
+    function automatic string ports();
+        return $sformatf("rst_core_n %b, rst_reg_n %b, rst_tdec_n %b", vistula_gate_tb.bench.rst_core_n,
+                         vistula_gate_tb.bench.rst_reg_n, vistula_gate_tb.bench.rst_tdec_n);
+    endfunction
+
+    always @(fifo_reset) begin
+        if (!core_side_free() && $realtime != core_edge) begin
+            vistula_gate_tb.bench.fail($sformatf("MCH FIFO: fifo_reset became %b at %0.3f ns, off the clk_core edges (%s)",
+                                                 fifo_reset, $realtime, ports()));
+        end
+    end
+
+    always @(rd_valid) begin
+        if (!core_side_free() && $realtime != core_edge) begin
+            vistula_gate_tb.bench.fail($sformatf("MCH FIFO: rd_valid became %b at %0.3f ns, off the clk_core edges (%s)",
+                                                 rd_valid, $realtime, ports()));
+        end
+    end
+
+    always @(tdec_ready) begin
+        if (!tdec_side_free() && $realtime != tdec_edge) begin
+            vistula_gate_tb.bench.fail($sformatf("MCH FIFO: tdec_ready became %b at %0.3f ns, off the clk_tdec edges (%s)",
+                                                 tdec_ready, $realtime, ports()));
+        end
+    end
+
+endmodule
+
+// MCH FIFO, where the design keeps its hierarchy
+bind mch_fifo fifo_edge_check edge_check (.clk_core(clk_core), .clk_tdec(clk_tdec), .fifo_reset(fifo_reset),
+                                          .rd_valid(rd_valid), .tdec_ready(tdec_ready));
