@@ -28,7 +28,7 @@ Each case folder holds text files for ``$readmemh``, one record a line, ending w
      - [63:56] op (01, FF end), [55:35] time, [34] first, [33] last, [32] 0, [31:0] data
    * - control.hex
      - 16
-     - [63:56] op, [55:32] time, [31:0] argument: 01 set ``dci_ready`` to bit 0, 02 set ``mtch_tready`` to bit 0, 03 pulse the resets in bits [2:0] (core, reg, tdec) for bits [15:8] cycles (at least 8), 04 random stalls on both outputs with a percentage in bits [7:0], 05 end of run at that time, FF end
+     - [63:56] op, [55:32] time, [31:0] argument: 01 set ``dci_ready`` to bit 0, 02 set ``mtch_tready`` to bit 0, 03 pulse the resets in bits [2:0] (core, reg, tdec) for bits [15:8] cycles (at least 8), with bit 16 set released exactly between the edges of cycles time + length and the next (length at least 9), 04 random stalls on both outputs with a percentage in bits [7:0], 05 end of run at that time, FF end
    * - dci.hex
      - 34
      - one message: [135:128] flags (bit 0: may be missing), [127:64] header, [63:0] payload
@@ -47,11 +47,12 @@ Expected outputs are compared in order. An expected entry flagged "may be missin
 Timing in the model
 -------------------
 
-The model does not know how long the block takes for a search, a PBCH job or an MCH beat, so it runs every case with two timings, one with no time for the work and one with long bounds (the 12,000 cycles of a PBCH job, for example). An output whose content or order differs between the two, or a register read whose value differs, stops the generator with a stimulus error. You then move the stimulus rather than widen an expectation.
+The model does not know how long the block takes for a search, a PBCH job or an MCH beat, so it runs every case with two timings, one with the least time for the work and one with long bounds (the 12,000 cycles of a PBCH job, for example). The least time is none, except that a search gives each trellis step of its blind decodes a cycle, the most that 64 add-compare-select units can do. An output whose content or order differs between the two, or a register read whose value differs, stops the generator with a stimulus error. You then move the stimulus rather than widen an expectation.
 
 The generator also refuses stimulus that the interface leaves undefined or that the bench cannot time exactly:
 
-- a reset pulse shorter than 8 clk_core cycles, or a REG link or MCH link beat within the 8 cycles in which a core reset takes effect,
+- a reset pulse shorter than 8 clk_core cycles (9 with an exact release), a REG link beat within the 8 cycles in which a core reset takes effect, or an MCH link beat within 12, because ``tdec_ready`` may fall three clk_tdec edges after the core reset takes effect,
+- a strobe that a clk_core edge samples before the third edge after the release of a core reset, counted from the latest edge on which a release without bit 16 may come,
 - a REG link beat that matters (any kind but discard, or one with ``demap_last``) less than 12 cycles before a strobe, because the wake latency and the ready gap after a strobe may move it to the other side,
 - an exact REG record that the records before it would delay, that follows the previous record by fewer than 16 cycles, that has a strobe in the 12 cycles before it, or that a core reset separates from the previous record,
 - a subframe-0 strobe less than 12,000 cycles after the last PBCH beat, unless it comes within 100 cycles of the start of the job that it cuts, which then certainly ends with found = 0,
@@ -59,15 +60,66 @@ The generator also refuses stimulus that the interface leaves undefined or that 
 - op 03 on a register other than a plain read-write one,
 - a read of a counter or STATUS in the 32 cycles after a register reset ends, because the interface does not say when these show the core's value again.
 
-The bench checks the outputs of the clk_core and clk_reg domains from 8 clk_core cycles after their reset port falls until 2 edges of their own clock after it rises, and ``tdec_ready`` over the same span of a core reset. Until the reset has taken effect, the bench still takes the beats that transfer.
+The bench checks the outputs of the clk_core and clk_reg domains from 8 clk_core cycles after their reset port falls until 2 edges of their own clock after it rises, and ``tdec_ready`` over the same span of a core reset from its fourth clk_tdec edge on, because the core reset reaches the FIFO's write side through a synchronizer. Until the reset has taken effect, the bench still takes the beats that transfer.
 
 The interface gives no depth for the MCH FIFO, so the bench judges "while its FIFO has room" only where the FIFO is certainly empty. A beat has left the FIFO once its last byte has left on the MTCH stream, and so has every beat before it. When every beat that the link has accepted has left in this way, an offered beat must be accepted, so the bench fails a clk_tdec edge with ``tdec_valid`` high and ``tdec_ready`` low. The check rests from a reset of either side until 16 clk_tdec cycles after both sides have left reset, because the write side learns of the release through synchronizers.
+
+Runs
+----
+
+Every run below is a case folder of the same name. In the final revision the levels and irq runs read the folders levels_final and irq_final.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it drives
+   * - workload
+     - seven subframes of full searches with MCH bursts, measuring the search and blind decode times
+   * - idle
+     - the configuration alone, then 40,000 idle cycles
+   * - levels
+     - every CFI, aggregation level and DCI size, PCFICH beats missing or sent twice, RNTI spaces and soft combining
+   * - pbch
+     - PBCH frames at every position of the period, jobs cut by a strobe, and frames of another cell
+   * - mch
+     - MAC PDU parsing, MCCH occasions, drops and wrong beat counts
+   * - backpressure
+     - long and random stalls of ``dci_ready`` and ``mtch_tready``
+   * - skip
+     - strobes with both banks held, once for two and once for ten strobes
+   * - empty
+     - subframes with no control region, PDCCH disabled, and near-tied PCFICH correlations
+   * - reset_core, reset_reg, reset_tdec
+     - each reset alone in mid-traffic, and accesses in the first cycle after it
+   * - irq
+     - interrupt bits, partial writes and a read-back of every register
+   * - pcfich_repeat
+     - every PCFICH beat sent twice for each code word at full scale, then 25, 300 and 30,007 sets of mixed magnitudes, which give a wrong CFI with class totals of any width from 12 to 26 bits
+   * - reset_strobe
+     - the core reset alone, released between edges, with a strobe sampled by the third to the seventh clk_core edge after the release
+   * - skip_order
+     - a skip with both banks held, a subframe that takes a bank, then a second skip, so that two skipped summaries follow the summaries of their own anchors
+
+The last three runs fail in both revisions at commit ed7c2ed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Fails with
+   * - pcfich_repeat
+     - "DCI message 0 is 3000306000000000 0000000000000000, expected 3000102000000000 0000000000000000" (CFI 3 for CFI 1, the 12-bit totals having wrapped)
+   * - reset_strobe
+     - "DCI message 5 is 14c460105020ffff 1235b00000000000, expected 14b450105020ffff 9c14c00000000000" (the strobes on the third to the sixth edge took no bank)
+   * - skip_order
+     - "DCI message 6 is 4190c00000000000 0000000000000002, expected 4190c00000000000 0000000000000001" (the second skip joined the first record)
 
 
 Root clock gates
 ----------------
 
-Clock gating changes no port, so the sign-off bench, which must not look inside the design, can't see a gate that stays open. The gate bench binds two checks into the design instead, and runs every case of the main bench with them. Sign-off runs it as an extra bench, which counts for coverage and mutants but not at a release. You run both benches with ``tb/run_local.sh base`` or ``final``.
+Clock gating changes no port, so the sign-off bench, which must not look inside the design, can't see a gate that stays open. The gate bench binds the checks below into the design instead, and runs every case of the main bench with them. One of them also covers the MCH FIFO, where a reset must reach each side through a synchronizer in that side's own clock, which no port shows either. Sign-off runs it as an extra bench, which counts for coverage and mutants but not at a release. You run both benches with ``tb/run_local.sh base`` or ``final``.
 
 .. list-table::
    :header-rows: 1
@@ -81,10 +133,13 @@ Clock gating changes no port, so the sign-off bench, which must not look inside 
    * - closed when idle
      - every ``sg13g2_slgcp_1`` cell
      - its GATE pin is high with ``SCE`` low, every stimulus sent, every expected output received, and no port traffic or reset for 64 clk_core cycles
+   * - FIFO clock edges
+     - ``mch_fifo``
+     - ``fifo_reset`` or ``rd_valid`` changes at a time with no clk_core rising edge while ``rst_core_n`` or ``rst_reg_n`` is high, or ``tdec_ready`` at a time with no clk_tdec rising edge while ``rst_tdec_n`` is high
 
-The mutant check simulates a flattened netlist that keeps only the instances of macros and gate cells, so there only the idle check applies, and the bind into ``clock_reset`` finds no module and is left out. The idle check judges only the end of each run, after the last expected output. A gate that opens too late or closes too early is therefore caught only where the hierarchy stands (bench runs on the RTL), or where it changes a port.
+The mutant check simulates a flattened netlist that keeps only the instances of macros and gate cells, so there only the idle check applies, and the binds into ``clock_reset`` and ``mch_fifo`` find no module and are left out. The idle check judges only the end of each run, after the last expected output. A gate that opens too late or closes too early is therefore caught only where the hierarchy stands (bench runs on the RTL), or where it changes a port.
 
-The gate bench fails on the bad inputs below, each made in a copy under build/. ``make check-bench-bad`` repeats the first one in build/checks, together with the main bench's case under Known gaps.
+The gate bench fails on the bad inputs below, each made in a copy under build/ or taken at the commit named. ``make check-bench-bad`` repeats the first one in build/checks, together with the main bench's case under Known gaps.
 
 .. list-table::
    :header-rows: 1
@@ -104,6 +159,12 @@ The gate bench fails on the bad inputs below, each made in a copy under build/. 
    * - ``status_busy`` term (held interrupt events) of the status gate's enable stuck at 0, base revision at commit e9184cf
      - irq at cycle 2,006, mch at cycle 5,533
      - "root gate status: enable_status is 0 a cycle after an enable term was high"
+   * - ``rst_tdec_n`` clearing the FIFO's read side at once, both revisions at commit ed7c2ed
+     - reset_tdec, at cycle 35,329
+     - "MCH FIFO: fifo_reset became 1 at 294704.408 ns, off the clk_core edges (rst_core_n 1, rst_reg_n 1, rst_tdec_n 0)"
+   * - the core reset request clearing the FIFO's write side at once, both revisions at commit ed7c2ed
+     - reset_core at cycle 44,084, reset_strobe at cycle 14,006
+     - "MCH FIFO: tdec_ready became 0 at 367666.911 ns, off the clk_tdec edges (rst_core_n 0, rst_reg_n 1, rst_tdec_n 1)"
 
 With that status term stuck at 0, the main bench fails only in the irq run, at cycle 96,606, where IRQ_STATUS reads 0 instead of the MCCH occasion bit.
 
