@@ -70,29 +70,22 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n"]
-to = ["u_clock_reset.u_core_reset.stage*", "u_clock_reset.u_core_port_reset.stage*", "u_clock_reset.u_fifo_read_reset.stage*", "u_clock_reset.u_fifo_write_reset.stage*"]
-reason = "core reset port: asserted at once, released through two-stage synchronizers in clk_core and, for the MCH FIFO's write side, in clk_tdec"
+to = ["u_clock_reset.u_core_reset.stage*", "u_clock_reset.u_view_reset.stage*"]
+reason = "core reset port: asserted at once, released through two-stage synchronizers in clk_core"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_reg_n"]
-to = ["u_clock_reset.u_reg_reset.stage*", "u_clock_reset.u_reg_port_reset.stage*"]
-reason = "register reset port: asserted at once, released through two-stage synchronizers in clk_reg"
+to = ["u_clock_reset.u_reg_reset.stage*", "u_clock_reset.u_reg_port_reset.stage*", "u_clock_reset.u_view_reset.stage*"]
+reason = "register reset port: asserted at once, released through two-stage synchronizers in clk_reg and, for the core's view of the register domain, which only both ports together reset, in clk_core"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_tdec_n"]
-to = ["u_clock_reset.u_fifo_read_reset.stage*", "u_clock_reset.u_fifo_write_reset.stage*"]
-reason = "turbo-decoder reset port: holds both sides of the MCH FIFO, released through a synchronizer in each side's clock"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["u_clock_reset.view_hold"]
 to = ["u_clock_reset.u_fifo_write_reset.stage*"]
-reason = "the acknowledged core reset request also holds the FIFO's write side; it reaches clk_tdec only through that side's reset synchronizer"
+reason = "turbo-decoder reset port: asserted at once, released through a two-stage synchronizer in clk_tdec"
 
 # Reset requests taken into the neighbouring domain as data
 [[crossing]]
@@ -112,8 +105,8 @@ reason = "the register reset request is synchronized into clk_core before the co
 # MCH FIFO between clk_tdec and clk_core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mch_fifo.write_gray", "u_mch_fifo.read_gray", "u_mch_fifo.read_binary[4]", "u_mch_fifo.write_alive", "u_mch_fifo.read_alive"]
-reason = "Gray pointers and the flags that each side is out of reset, through two-stage synchronizers; synthesis merges the top bits of the read pointer's Gray and binary counts"
+from = ["u_mch_fifo.write_gray", "u_mch_fifo.read_gray", "u_mch_fifo.read_binary[4]", "u_mch_fifo.write_binary[4]", "u_mch_fifo.write_alive", "u_mch_fifo.read_alive"]
+reason = "Gray pointers and the flags that each side is out of reset, through two-stage synchronizers; synthesis merges the top bits of each pointer's Gray and binary counts"
 
 [[crossing]]
 scheme = "qualified"
