@@ -84,10 +84,7 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_tdec",
-      "+test=irq",
-      "+test=pcfich_repeat",
-      "+test=reset_strobe",
-      "+test=skip_order"
+      "+test=irq"
     ]
   },
   "spec": "doc/interface.rst",

@@ -445,6 +445,11 @@ def skip():
     time += 16000
     for name in ('CNT_SUBFRAME', 'CNT_DCI', 'IRQ_STATUS'):
         time = b.read(time, name)
+
+    # a skip, a taken bank, then a second skip
+    time = skip_order(b, time + 2000, count[0] // 10 + 1)
+    for name in ('CNT_SUBFRAME', 'CNT_DCI', 'IRQ_STATUS'):
+        time = b.read(time, name)
     return b, b.finish(time + 200)
 
 
@@ -523,6 +528,11 @@ def empty():
     time += 3000
     for name in ('CNT_SUBFRAME', 'CNT_DCI', 'STATUS'):
         time = b.read(time, name)
+
+    # PCFICH beats sent twice and class totals beyond 12 bits
+    time = pcfich_repeat(b, time + 2000, sfn + 4)
+    for name in ('CNT_SUBFRAME', 'STATUS'):
+        time = b.read(time, name)
     return b, b.finish(time + 200)
 
 
@@ -571,6 +581,11 @@ def reset_core():
     pbch_at(b, end + PBCH_DELAY, cell, sfn + 1, 1)
     time = start[3] + 40000
     for name in ('CNT_SUBFRAME', 'CNT_DCI', 'CNT_MCH', 'IRQ_STATUS'):
+        time = b.read(time, name)
+
+    # strobes just after core resets released between edges
+    time = reset_strobe(b, time + 2000, sfn + 100)
+    for name in ('CNT_SUBFRAME', 'CNT_DCI'):
         time = b.read(time, name)
     return b, b.finish(time + 200)
 
@@ -898,11 +913,9 @@ def held_cfi(totals, width=None):
     return 1 + totals.index(max(totals))
 
 
-def pcfich_repeat():
-    b = Builder('pcfich_repeat', seed=121)
+def pcfich_repeat(b, time, sfn):
     cell = 251
-    b.configure(16, CELL=cell, **reg_counts(20, 40, 60), SEARCH=0, CTRL=1)
-    sfn = 0
+    b.configure(time, CELL=cell, **reg_counts(20, 40, 60), SEARCH=0, CTRL=1)
     widths = range(12, 27)
 
     # every code word at full scale with each beat twice, the first with both copies in a row
@@ -939,13 +952,13 @@ def pcfich_repeat():
     totals = [0, 0, 0]
     while len(order) < 24000 or any(held_cfi(totals, width) == held_cfi(totals) for width in widths):
         if 4 * len(order) > 174000:
-            raise ValueError('pcfich_repeat: no set count below 43,500 reaches every width')
+            raise ValueError('empty: no set count below 43,500 reaches every width')
         word = pattern[len(order) % len(pattern)]
         order.append(word)
         totals = [total + part for total, part in zip(totals, parts[word])]
     heads.append([beat for k in order for beat in words[k]])
 
-    time = 2000
+    time += 2000
     covered = set()
     for subframe, pcfich in enumerate(heads):
         b.strobe(time, sfn, subframe)
@@ -955,21 +968,16 @@ def pcfich_repeat():
         covered |= {width for width in widths if held_cfi(totals, width) != held_cfi(totals)}
         time = max(time + 4000, end + 2000)
     if covered != set(widths):
-        raise ValueError('pcfich_repeat: totals of %s bits give the right CFI in every subframe'
+        raise ValueError('empty: totals of %s bits give the right CFI in every subframe'
                          % sorted(set(widths) - covered))
-
-    for name in ('CNT_SUBFRAME', 'STATUS'):
-        time = b.read(time, name)
-    return b, b.finish(time + 200)
+    return time
 
 
-def reset_strobe():
-    b = Builder('reset_strobe', seed=131)
-    b.configure(16, CTRL=1, **reg_counts(40, 50, 60), DCI_SIZE=0x32281E14, SEARCH=0x0D, RNTI0=COMMON | SI)
-    sfn = 300
+def reset_strobe(b, time, sfn):
+    b.configure(time, CTRL=1, **reg_counts(40, 50, 60), DCI_SIZE=0x32281E14, SEARCH=0x0D, RNTI0=COMMON | SI)
 
     # a subframe in normal operation, which leaves bank 1 to be taken next
-    time = 2000
+    time += 2000
     b.strobe(time, sfn, 1)
     dcis = place(b, sfn, 1, 2, [(0, 0, 4, SI)])
     b.region(time, sfn, 1, 2, dcis)
@@ -985,45 +993,37 @@ def reset_strobe():
         dcis = place(b, sfn + 1 + n, 1, cfi, [(0, size_index, 4, SI)])
         b.region(strobe, sfn + 1 + n, 1, cfi, dcis)
         time = strobe
-
-    time += 12000
-    for name in ('CNT_SUBFRAME', 'CNT_DCI'):
-        time = b.read(time, name)
-    return b, b.finish(time + 200)
+    return time + 12000
 
 
-def skip_order():
-    b = Builder('skip_order', seed=141)
+def skip_order(b, time, sfn):
     c_rnti = 0x2B7D
-    b.configure(16, CTRL=1, **reg_counts(1000, 1000, 1000), **dci_sizes(64, 64, 64, 64), SEARCH=0xFF, C_RNTI=c_rnti)
-    sfn = 100
+    b.configure(time, CTRL=1, **reg_counts(1000, 1000, 1000), **dci_sizes(64, 64, 64, 64), SEARCH=0xFF, C_RNTI=c_rnti)
     wishes = [(1, 0, 2, c_rnti)]
+    time += 2000
 
     def subframe(time, number):
         b.strobe(time, sfn, number)
         dcis = place(b, sfn, number, 2, wishes)
         return b.region(time, sfn, number, 2, dcis)
 
-    # The model gives each search of 44 blind decodes at K = 80 from 7,040 to 30,400 cycles. With dci_ready low, 100.1
-    # stops on its summary behind two DCIs and holds bank 0, so 100.3 finds both banks held and opens a record on 100.2.
-    b.control(2150, 1, 0)
-    subframe(2000, 1)
-    subframe(4000, 2)
-    b.strobe(6000, sfn, 3)
+    # The model gives each search of 44 blind decodes at K = 80 from 7,040 to 30,400 cycles. With dci_ready low, the
+    # first subframe stops on its summary behind two DCIs and holds its bank, so the third finds both banks held and
+    # opens a record on the second.
+    b.control(time + 150, 1, 0)
+    subframe(time, 1)
+    subframe(time + 2000, 2)
+    b.strobe(time + 4000, sfn, 3)
 
-    # After the release 100.1 ends, and 100.2, which runs for at least 7,040 cycles, stops on the queue again
-    b.control(36000, 1, 1)
-    b.control(38000, 1, 0)
+    # release the first subframe for 2,000 cycles, fewer than the second's search needs, so the second stops again
+    b.control(time + 34000, 1, 1)
+    b.control(time + 36000, 1, 0)
 
-    # 100.4 takes bank 0 once 100.1's summary is queued and closes the record, so 100.5 opens one on 100.4
-    subframe(68000, 4)
-    b.strobe(70000, sfn, 5)
-    b.control(72000, 1, 1)
-
-    time = 130000
-    for name in ('CNT_SUBFRAME', 'CNT_DCI'):
-        time = b.read(time, name)
-    return b, b.finish(time + 200)
+    # Take the first subframe's bank to close the record, so the skip after it opens one of its own
+    subframe(time + 66000, 4)
+    b.strobe(time + 68000, sfn, 5)
+    b.control(time + 70000, 1, 1)
+    return time + 128000
 
 
 RUNS = {
@@ -1039,9 +1039,6 @@ RUNS = {
     'reset_reg': reset_reg,
     'reset_tdec': reset_tdec,
     'irq': irq,
-    'pcfich_repeat': pcfich_repeat,
-    'reset_strobe': reset_strobe,
-    'skip_order': skip_order,
     'levels_final': lambda: levels(final=True),
     'irq_final': lambda: irq(final=True),
 }

@@ -54,7 +54,7 @@ load_ff = 10
 [[extra_bench]]
 top = "vistula_gate_tb"
 files = ["tb/vistula_tb.sv", "tb/vistula_gate_tb.sv"]
-plusargs = ["+test=workload", "+test=idle", "+test=levels", "+test=pbch", "+test=mch", "+test=backpressure", "+test=skip", "+test=empty", "+test=reset_core", "+test=reset_reg", "+test=reset_tdec", "+test=irq", "+test=pcfich_repeat", "+test=reset_strobe", "+test=skip_order"]
+plusargs = ["+test=workload", "+test=idle", "+test=levels", "+test=pbch", "+test=mch", "+test=backpressure", "+test=skip", "+test=empty", "+test=reset_core", "+test=reset_reg", "+test=reset_tdec", "+test=irq"]
 
 [power]
 workload = "test=workload"
