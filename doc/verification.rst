@@ -47,7 +47,7 @@ Expected outputs are compared in order. An expected entry flagged "may be missin
 Timing in the model
 -------------------
 
-The model does not know how long the block takes for a search, a PBCH job or an MCH beat, so it runs every case with two timings, one with the least time for the work and one with long bounds (the 12,000 cycles of a PBCH job, for example). The least time is none, except that a search gives each trellis step of its blind decodes a cycle, the most that 64 add-compare-select units can do. An output whose content or order differs between the two, or a register read whose value differs, stops the generator with a stimulus error. You then move the stimulus rather than widen an expectation.
+The model does not know how long the block takes for a search, a PBCH job or an MCH beat, so it runs every case with two timings, one with the least time for the work and one with long bounds (the 12,000 cycles of a PBCH job, for example). The least time is none, except that a search gives each trellis step of its blind decodes a cycle, the most that 64 add-compare-select units can do. The skip run needs this bound, because it releases ``dci_ready`` for 2,000 cycles to free one bank while the search of the other still holds its own. An output whose content or order differs between the two, or a register read whose value differs, stops the generator with a stimulus error. You then move the stimulus rather than widen an expectation.
 
 The generator also refuses stimulus that the interface leaves undefined or that the bench cannot time exactly:
 
@@ -87,33 +87,49 @@ Every run below is a case folder of the same name. In the final revision the lev
    * - backpressure
      - long and random stalls of ``dci_ready`` and ``mtch_tready``
    * - skip
-     - strobes with both banks held, once for two and once for ten strobes
+     - strobes with both banks held, once for two and once for ten strobes, then a skip, a subframe that takes a bank and a second skip
    * - empty
-     - subframes with no control region, PDCCH disabled, and near-tied PCFICH correlations
-   * - reset_core, reset_reg, reset_tdec
+     - subframes with no control region, PDCCH disabled, near-tied PCFICH correlations, then PCFICH beats sent twice and long runs of PCFICH beats
+   * - reset_core
+     - the core reset alone in mid-traffic, accesses in the first cycle after it, then five core resets released between edges, each followed by a strobe
+   * - reset_reg, reset_tdec
      - each reset alone in mid-traffic, and accesses in the first cycle after it
    * - irq
      - interrupt bits, partial writes and a read-back of every register
-   * - pcfich_repeat
-     - every PCFICH beat sent twice for each code word at full scale, then 25, 300 and 30,007 sets of mixed magnitudes, which give a wrong CFI with class totals of any width from 12 to 26 bits
-   * - reset_strobe
-     - the core reset alone, released between edges, with a strobe sampled by the third to the seventh clk_core edge after the release
-   * - skip_order
-     - a skip with both banks held, a subframe that takes a bank, then a second skip, so that two skipped summaries follow the summaries of their own anchors
 
-The last three runs fail in both revisions at commit ed7c2ed:
+The last part of three runs checks a rule that the rest of the bench leaves open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Last part
+     - Checks
+   * - skip
+     - a skip with both banks held, a subframe that takes the first bank freed, then a second skip
+     - every skip record is posted right after the summary of its own anchor, so two skipped summaries with a count of 1 follow the second and the fourth subframe
+   * - empty
+     - every PCFICH beat sent twice for each code word at full scale, then 25, 300 and 30,007 sets of mixed magnitudes, with the search disabled (the generator checks that every register width from 12 to 26 bits gives a wrong CFI in at least one subframe)
+     - the PCFICH correlation is exact for every beat count, so each summary carries the CFI of the code word sent
+   * - reset_core
+     - the core reset alone, released exactly between two edges, with a strobe sampled by the third to the seventh clk_core edge after the release
+     - the first strobe that the interface allows after a core reset takes bank 0 with the configuration programmed before the reset
+
+In the main bench each of these parts fails in both revisions at commit ed7c2ed, and the rest of its run passes there:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Fails with
-   * - pcfich_repeat
-     - "DCI message 0 is 3000306000000000 0000000000000000, expected 3000102000000000 0000000000000000" (CFI 3 for CFI 1, the 12-bit totals having wrapped)
-   * - reset_strobe
-     - "DCI message 5 is 14c460105020ffff 1235b00000000000, expected 14b450105020ffff 9c14c00000000000" (the strobes on the third to the sixth edge took no bank)
-   * - skip_order
-     - "DCI message 6 is 4190c00000000000 0000000000000002, expected 4190c00000000000 0000000000000001" (the second skip joined the first record)
+   * - skip
+     - "DCI message 85 is 44b8c00000000000 0000000000000002, expected 44b8c00000000000 0000000000000001" at cycle 299,361 (the second skip joined the first record)
+   * - empty
+     - "DCI message 34 is 3e20306000000000 0000000000000000, expected 3e20102000000000 0000000000000000" at cycle 186,380 (CFI 3 for CFI 1, the 12-bit totals having wrapped)
+   * - reset_core
+     - "DCI message 20 is 14c460105020ffff 6eb4300000000000, expected 14b450105020ffff f855500000000000" at cycle 202,966 (the strobes on the third to the sixth edge took no bank)
+
+The gate bench fails skip and empty there in the same way, and reset_core earlier (see Root clock gates).
 
 
 Root clock gates
@@ -163,7 +179,7 @@ The gate bench fails on the bad inputs below, each made in a copy under build/ o
      - reset_tdec, at cycle 35,329
      - "MCH FIFO: fifo_reset became 1 at 294704.408 ns, off the clk_core edges (rst_core_n 1, rst_reg_n 1, rst_tdec_n 0)"
    * - the core reset request clearing the FIFO's write side at once, both revisions at commit ed7c2ed
-     - reset_core at cycle 44,084, reset_strobe at cycle 14,006
+     - reset_core, at cycle 44,084
      - "MCH FIFO: tdec_ready became 0 at 367666.911 ns, off the clk_tdec edges (rst_core_n 0, rst_reg_n 1, rst_tdec_n 1)"
 
 With that status term stuck at 0, the main bench fails only in the irq run, at cycle 96,606, where IRQ_STATUS reads 0 instead of the MCCH occasion bit.
