@@ -58,7 +58,7 @@ The generator also refuses stimulus that the interface leaves undefined or that 
 - a subframe-0 strobe less than 12,000 cycles after the last PBCH beat, unless it comes within 100 cycles of the start of the job that it cuts, which then certainly ends with found = 0,
 - a wrong beat count on the MCH link shown by a beat that carries SDU bytes, since the interface does not say whether those bytes leave,
 - op 03 on a register other than a plain read-write one,
-- a read of a counter or STATUS in the 32 cycles after a register reset ends, because the interface does not say when these show the core's value again.
+- a read of a counter or STATUS in the 32 cycles after a register reset ends, because the model does not time when these show the core's value again.
 
 The bench checks the outputs of the clk_core and clk_reg domains from 8 clk_core cycles after their reset port falls until 2 edges of their own clock after it rises, and ``tdec_ready`` over the same span of a core reset from its fourth clk_tdec edge on, because the core reset reaches the FIFO's write side through a synchronizer. Until the reset has taken effect, the bench still takes the beats that transfer.
 
@@ -303,7 +303,7 @@ The subframe's DCIs are messages 39 to 43 of the base irq run. In a copy of the 
 
 ``make check-bench-bad`` repeats the first of these. Partial writes to read-only registers and to addresses with no register are not driven.
 
-The interface does not say when a counter or STATUS shows the core's value again after a register reset. The view restarts from 0 and loads a few clk_reg cycles after the release, so a read in the first cycle after the reset returns 0 for CNT_MCH at 0x00002000 in the reset_reg run. The generator keeps reads of these registers 32 cycles away from the end of a register reset.
+After a register reset, a counter or STATUS reads 0 until the 9th clk_reg edge after the release and the core's value from then on (Clocks and resets in the interface). The model does not time that edge, so the generator keeps reads of these registers 32 cycles away from the end of a register reset.
 
 Mutants
 -------

@@ -36,8 +36,8 @@ PBCH_JOB_CYCLES = 12000
 STROBE_GUARD = 12
 EXACT_LEAD = 16
 
-# The interface does not say when a counter or STATUS shows the core's value
-# again after a register reset, so the generator keeps reads of them this far away.
+# The model does not time the clk_reg edge from which a counter or STATUS shows the
+# core's value again after a register reset, so the generator keeps reads of them this far away.
 VIEW_SETTLE = 32
 
 # A strobe this soon after a PBCH job starts cuts it for certain, because every job decodes at least once and a
