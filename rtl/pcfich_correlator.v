@@ -162,11 +162,14 @@ module pcfich_correlator (
     end
 
     // Correlation with CFI k is 2 total(k-1) minus the sum of all 32 LLRs,
-    // so the largest class total wins, the lowest CFI on a tie.
-    wire               second_leads = sum1 > sum0;
-    wire signed [26:0] leader = second_leads ? sum1 : sum0;
-    wire               third_wins = sum2 > leader;
-    wire [1:0]         winner = third_wins ? 2'd3 : (second_leads ? 2'd2 : 2'd1);
+    // so the largest class total wins, the lowest CFI on a tie. The three
+    // comparisons run side by side, because one after another they do not
+    // fit the cycle at this width.
+    wire       second_leads = sum1 > sum0;
+    wire       third_over_first = sum2 > sum0;
+    wire       third_over_second = sum2 > sum1;
+    wire       third_wins = second_leads ? third_over_second : third_over_first;
+    wire [1:0] winner = third_wins ? 2'd3 : (second_leads ? 2'd2 : 2'd1);
 
     // deliver the CFI in the cycle after the region end
     always @(posedge clk or negedge rst_n) begin
