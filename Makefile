@@ -6,7 +6,7 @@ DESIGN_JSON := designs/vistula_$(REV).json
 BUILD ?= build/$(REV)
 OPENROAD ?= openroad
 YOSYS ?= yosys
-THREADS := 4
+THREADS := 5
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -68,7 +68,7 @@ route: cts
 # The third round strengthens the drivers of every net that the extraction shows over a limit before
 # any other repair, and aims setup at a margin that covers the estimates of the touched nets. The
 # fourth does the same in the shift mode, and the fifth mends only the last slew and capacitance
-# misses.
+# misses, and then, in a session of its own, the core reset's paths through clear pins to the ports.
 # Clock pins over this slew at the typical corner get a buffer in the last ECO round (sign-off's
 # limit is 0.150 ns)
 CLOCK_SLEW := CLOCK_SLEW_TARGET=0.130
@@ -82,9 +82,10 @@ eco: route
 	    ECO_IN=6_eco2 ECO_OUT=6_eco3 ECO_NAME=eco3 ECO_DRIVERS_FIRST=1 ECO_SETUP_MARGIN=0.3 $(RUN_OPENROAD) flow/eco.tcl)
 	$(call stage,eco4,flow/setup.tcl flow/rc.tcl flow/extract.tcl flow/eco.tcl flow/ties.tcl flow/eco_common.tcl flow/eco_route.tcl flow/clock_split.tcl flow/clock_balance.tcl constraints/shift.sdc $(BUILD)/6_eco3.odb,\
 	    ECO_IN=6_eco3 ECO_OUT=6_eco4 ECO_NAME=eco4 ECO_MODE=shift ECO_DRIVERS_FIRST=1 ECO_SETUP_MARGIN=0.3 $(RUN_OPENROAD) flow/eco.tcl)
-	$(call stage,eco5,flow/setup.tcl flow/rc.tcl flow/extract.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_pins.tcl flow/clock_slew.tcl constraints/func.sdc $(BUILD)/6_eco4.odb,\
+	$(call stage,eco5,flow/setup.tcl flow/rc.tcl flow/extract.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_pins.tcl flow/eco_reset_paths.tcl flow/clock_slew.tcl constraints/func.sdc $(BUILD)/6_eco4.odb,\
 	    $(CLOCK_SLEW) CLOCK_SLEW_DB=6_eco4 $(RUN_OPENROAD) flow/clock_slew.tcl && \
-	    ECO_IN=6_eco4 ECO_OUT=6_eco $(RUN_OPENROAD) flow/eco_pins.tcl && \
+	    ECO_IN=6_eco4 ECO_OUT=6_eco_pins $(RUN_OPENROAD) flow/eco_pins.tcl && \
+	    ECO_IN=6_eco_pins ECO_OUT=6_eco $(RUN_OPENROAD) flow/eco_reset_paths.tcl && \
 	    $(CLOCK_SLEW) CLOCK_SLEW_DB=6_eco $(RUN_OPENROAD) flow/clock_slew.tcl)
 	$(call stage,eco-report,flow/setup.tcl flow/rc.tcl flow/report_stage.tcl constraints/func.sdc constraints/shift.sdc $(BUILD)/6_eco.odb $(BUILD)/6_eco_slow.spef $(BUILD)/6_eco_fast.spef,\
 	    export STAGE=eco; $(STAGE_REPORTS); cat $(BUILD)/reports/eco_*_summary.rpt)
@@ -346,7 +347,7 @@ SIGNOFF_DIR := build/signoff
 SIGNOFF_TIMES := $(SIGNOFF_DIR)/times.txt
 
 # Pin the sign-off command at 3 jobs so that both revisions fit in the machine's 15 cores
-# A flow stage and a check use 4 threads, so both revisions together take 2 x (4 + 4) = 16
+# A flow stage uses 5 threads and a check 4, so both revisions together take 2 x (5 + 4) = 18
 # while the flows run beside the early checks, which read one netlist or database on one thread
 # for most of their time, and 2 x (3 + 4) = 14 from the sign-off runs on. Memory sets no
 # limit: a flow stage took up to 3.2 GB and a compile job of the idle check's bench build 1.6 GB,

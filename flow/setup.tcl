@@ -1,5 +1,5 @@
 # Settings shared by the OpenROAD stages
-set_thread_count 4
+set_thread_count 5
 
 set design vistula_pdcch
 set flow_dir [file dirname [info script]]
