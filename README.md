@@ -35,6 +35,8 @@ The logic-cell figure is the plan's count of mapped cells without buffers and ti
 
 ## Status
 
+Open, plainly: the RTL of this commit is not yet laid out or signed off. It carries five repairs of release 1.1, each with a bench part that fails on the release 1.1 RTL (doc/verification.rst): PCFICH class totals of 27 bits, compared side by side; a core reset alone leaves the configuration view open; one skip record per bank, so skipped summaries come in strobe order; each MCH FIFO side reset by its own domain, so fifo_reset, rd_valid and tdec_ready change only on their own clock's edges; and the register reset requested from a clk_reg register. Paths from the reset requests through clear pins to the ports, which sign-off's timing leaves untimed, are timed by `make check-reset-paths`, and the last ECO round (flow/eco_reset_paths.tcl) strengthens the core reset's paths to dci_valid, demap_ready and mtch_tvalid. Run R23 (runs/r23_pcfich_route.rst) stopped at the final revision's global route on the widened correlator. Run R24, both revisions from synthesis on commit 7806c57, is the layout of these repairs. The tables below are of releases 1.1 and 1.0 and of their RTL. The bench, coverage and mutants of this RTL pass in CI.
+
 Closed: release 1.0, both revisions signed off on the layouts of run R17 (commit ac76ab9, table below), and release 1.1, both revisions signed off on the layouts of run R21 (commit 493ba2f, table above).
 
 Release 1.1 (commit 493ba2f, run R21): both revisions are signed off with the release bars (`signoff run --release`: SIGNOFF PASS, 31 checks each, the record within 2%) on layouts that `make signoff` built from an empty build folder on a clean clone in 3 h 44 min. What release 1.1 adds:
