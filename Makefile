@@ -68,7 +68,7 @@ route: cts
 # The third round strengthens the drivers of every net that the extraction shows over a limit before
 # any other repair, and aims setup at a margin that covers the estimates of the touched nets. The
 # fourth does the same in the shift mode, and the fifth mends only the last slew and capacitance
-# misses, and then, in a session of its own, the core reset's paths through clear pins to the ports.
+# misses and strengthens the core reset's paths through clear pins to the ports.
 # Clock pins over this slew at the typical corner get a buffer in the last ECO round (sign-off's
 # limit is 0.150 ns)
 CLOCK_SLEW := CLOCK_SLEW_TARGET=0.130
@@ -84,8 +84,7 @@ eco: route
 	    ECO_IN=6_eco3 ECO_OUT=6_eco4 ECO_NAME=eco4 ECO_MODE=shift ECO_DRIVERS_FIRST=1 ECO_SETUP_MARGIN=0.3 $(RUN_OPENROAD) flow/eco.tcl)
 	$(call stage,eco5,flow/setup.tcl flow/rc.tcl flow/extract.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_pins.tcl flow/eco_reset_paths.tcl flow/clock_slew.tcl constraints/func.sdc $(BUILD)/6_eco4.odb,\
 	    $(CLOCK_SLEW) CLOCK_SLEW_DB=6_eco4 $(RUN_OPENROAD) flow/clock_slew.tcl && \
-	    ECO_IN=6_eco4 ECO_OUT=6_eco_pins $(RUN_OPENROAD) flow/eco_pins.tcl && \
-	    ECO_IN=6_eco_pins ECO_OUT=6_eco $(RUN_OPENROAD) flow/eco_reset_paths.tcl && \
+	    ECO_IN=6_eco4 ECO_OUT=6_eco $(RUN_OPENROAD) flow/eco_pins.tcl && \
 	    $(CLOCK_SLEW) CLOCK_SLEW_DB=6_eco $(RUN_OPENROAD) flow/clock_slew.tcl)
 	$(call stage,eco-report,flow/setup.tcl flow/rc.tcl flow/report_stage.tcl constraints/func.sdc constraints/shift.sdc $(BUILD)/6_eco.odb $(BUILD)/6_eco_slow.spef $(BUILD)/6_eco_fast.spef,\
 	    export STAGE=eco; $(STAGE_REPORTS); cat $(BUILD)/reports/eco_*_summary.rpt)

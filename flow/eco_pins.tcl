@@ -138,6 +138,8 @@ if {$fixes > 0} {
     }
 }
 
+source $flow_dir/eco_reset_paths.tcl
+
 # Repair hold with the test inputs freed, so that the scan inputs' paths take part
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.05

@@ -1,32 +1,11 @@
 # Reset paths to the ports
+# Sourced by flow/eco_pins.tcl after its edits, with the extraction read again.
 # The core reset, which view_hold requests on a clk_reg edge, clears the flops behind dci_valid,
 # demap_ready and mtch_tvalid through its synchronizer and its tree of some 6,000 clear pins, and
 # must reach the ports within their output delays. OpenSTA times a clear pin as an arc to the
-# register's output only with sta_preset_clear_arcs_enabled, which sign-off leaves off, so this
-# session turns the arcs on, strengthens the gates on these paths alone, turns the arcs off again
-# and repairs hold, and only the changed nets are routed again. make check-reset-paths judges the
-# result.
-source [file join [file dirname [info script]] setup.tcl]
-set eco_in $::env(ECO_IN)
-set eco_out $::env(ECO_OUT)
-set eco_mode func
-source $flow_dir/eco_common.tcl
-set ::repair_margins 1
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set summary [open $reports/${eco_out}_summary.rpt w]
-puts $summary [slack_line "routed"]
-
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-remove_fillers
-global_route -start_incremental
-estimate_parasitics -placement
-foreach corner $corners {
-    read_spef -corner $corner $build/${eco_in}_$corner.spef
-}
+# register's output only with sta_preset_clear_arcs_enabled, which sign-off leaves off, so the
+# arcs are turned on here, the gates on these paths alone are strengthened, and the arcs are
+# turned off again before hold repair. make check-reset-paths judges the result.
 
 # Time the clear pins as arcs
 set ::sta_preset_clear_arcs_enabled 1
@@ -51,7 +30,7 @@ proc reset_path_line {label} {
     puts "eco: $line"
     return $line
 }
-puts $summary [reset_path_line "routed"]
+puts $summary [reset_path_line "before strengthening"]
 
 # Give the next drive strength to every gate on the paths that miss the margin
 # Setup repair is not used, because with the clear arcs on it would also take the paths through
@@ -136,12 +115,4 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 puts $summary "reset paths: $resized gates resized, $buffered drive buffers"
 
-# Turn the arcs off again and repair hold with the test inputs freed, as in every round
 set ::sta_preset_clear_arcs_enabled 0
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 0.05
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-puts $summary [slack_line "after the edits, before legalization"]
-puts $summary [electrical_line "after the edits, before legalization"]
-
-source $flow_dir/eco_route.tcl
