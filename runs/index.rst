@@ -381,12 +381,12 @@ Each run that decided something has a record in this folder. Figures are from th
    * - R23
      - bb96b28, empty build folder
      - base
-     - first layout of the repaired RTL: placed and routed, then stopped (RTL changed)
-     - +0.19 placed, -0.140 after the tree
-     - not timed
-     - -0.55 placed, +0.075 after the tree
+     - first layout of the repaired RTL: routed, then stopped (RTL changed); test database of the reset-path step
+     - +0.493 routed, extracted
      - 0
-     - not run
+     - -0.001
+     - 0
+     - 0
      - not measured
    * - R23
      - bb96b28, empty build folder
@@ -397,6 +397,27 @@ Each run that decided something has a record in this folder. Figures are from th
      - +0.078
      - 0
      - not run
+     - not measured
+
+   * - R24
+     - 7806c57, empty build folder
+     - base
+     - global route passed (+0.300); detailed routing running when recorded
+     - +0.300 at global route
+     - 0
+     - +0.100
+     - 0
+     - not yet
+     - not measured
+   * - R24
+     - 7806c57, empty build folder
+     - final
+     - global route passed (+0.224); detailed routing running when recorded
+     - +0.224 at global route
+     - 0
+     - +0.054
+     - 0
+     - not yet
      - not measured
 
 Records: r01_acs_sizing.rst (R01, R02), r03_plan_outline.rst, r04_resized_outline.rst, r05_pcfich_register.rst, r06_final_placed.rst, r07_routed_base.rst, signoff_base.rst, r08_base_routed.rst, r09_final_routed.rst, r10_eco.rst, signoff_r10.rst, r11_eco_rc.rst, signoff_r11.rst, r12_idle_clock.rst, r13_rc_estimate.rst, r14_timing_correlation.rst, r15_idle_rebuild.rst, r17_release.rst (R16, R17), r18_release.rst (R18, R19), r20_release.rst (R20, release 1.1), r22_base_clock_slew.rst (R22, release 1.1 of the base revision), r21_release.rst (R21, release 1.1 from an empty build folder), r23_pcfich_route.rst (R23, the widened correlator at global route).

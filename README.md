@@ -35,7 +35,20 @@ The logic-cell figure is the plan's count of mapped cells without buffers and ti
 
 ## Status
 
-Open, plainly: the RTL of this commit is not yet laid out or signed off. It carries five repairs of release 1.1, each with a bench part that fails on the release 1.1 RTL (doc/verification.rst): PCFICH class totals of 27 bits, compared side by side; a core reset alone leaves the configuration view open; one skip record per bank, so skipped summaries come in strobe order; each MCH FIFO side reset by its own domain, so fifo_reset, rd_valid and tdec_ready change only on their own clock's edges; and the register reset requested from a clk_reg register. Paths from the reset requests through clear pins to the ports, which sign-off's timing leaves untimed, are timed by `make check-reset-paths`, and the last ECO round (flow/eco_reset_paths.tcl) strengthens the core reset's paths to dci_valid, demap_ready and mtch_tvalid. Run R23 (runs/r23_pcfich_route.rst) stopped at the final revision's global route on the widened correlator. Run R24, both revisions from synthesis on commit 7806c57, is the layout of these repairs. The tables below are of releases 1.1 and 1.0 and of their RTL. The bench, coverage and mutants of this RTL pass in CI.
+Open, plainly: the RTL of this commit is not yet signed off, and its layout has not reached sign-off. It carries five repairs of release 1.1, each with a bench part that fails on the release 1.1 RTL (doc/verification.rst):
+- PCFICH class totals of 27 bits, compared side by side, so PCFICH beats sent many times decode the right CFI.
+- A core reset alone leaves the configuration view open, so a strobe from the third edge after the release takes a bank.
+- One skip record per bank, closed by a taken bank, so skipped summaries come in strobe order.
+- Each MCH FIFO side is reset by its own domain and empties itself on its own clock, so fifo_reset and rd_valid change only on clk_core edges and tdec_ready only on clk_tdec edges (checked in the gate bench).
+- The register reset is requested from a clk_reg register, so the register port's outputs switch on a clk_reg edge.
+
+Sign-off's timing leaves the clear arcs of registers off, so it does not time the paths from a reset request through clear pins to a port. `make check-reset-paths` times them at both corners of the last ECO round's extraction, and the last ECO round strengthens the core reset's paths to dci_valid, demap_ready and mtch_tvalid (flow/eco_reset_paths.tcl). Before that step, run R23's routed base database missed by 1.226 ns at dci_valid (the register port's paths, from reg_block, had 2.8 ns or more to spare on the placed database). On that database the last round with the step gave +0.194 ns in two passes (27 changed cells), and `make check-reset-paths` then passed every port in both modes at both corners, the worst dci_valid with +0.351 ns at the slow corner. That database is a test copy of the older RTL, not a sign-off layout.
+
+Layout runs of this RTL:
+- R23 (commit bb96b28) stopped at the final revision's global route, 0.416 ns short on the widened correlator's winner path, which the side-by-side comparison then removed (runs/r23_pcfich_route.rst).
+- R24 (commit 7806c57, `make -k signoff` from an empty build folder) placed both revisions with setup +0.20 ns (base) and +0.21 ns (final), built their trees with +0.175 and +0.269 ns, and passed global route with +0.300 and +0.224 ns. Detailed routing was running when this commit was made, and the ECO rounds, sign-off runs and project checks had not run. Its last ECO round still ran the step as a session of its own, which this commit folds into the round.
+
+The tables below are of releases 1.1 and 1.0 and of their RTL, not of this commit. The bench, coverage and mutants of this RTL pass in CI.
 
 Closed: release 1.0, both revisions signed off on the layouts of run R17 (commit ac76ab9, table below), and release 1.1, both revisions signed off on the layouts of run R21 (commit 493ba2f, table above).
 
