@@ -402,22 +402,22 @@ Each run that decided something has a record in this folder. Figures are from th
    * - R24
      - 7806c57, empty build folder
      - base
-     - global route passed (+0.300); detailed routing running when recorded
-     - +0.300 at global route
+     - routed, 0 markers; ECO rounds running when recorded
+     - +0.013 routed, extracted
      - 0
-     - +0.100
+     - +0.006
      - 0
-     - not yet
+     - 0
      - not measured
    * - R24
      - 7806c57, empty build folder
      - final
-     - global route passed (+0.224); detailed routing running when recorded
-     - +0.224 at global route
+     - routed, 0 markers; ECO rounds running when recorded
+     - -0.243 routed, extracted
+     - -0.831
+     - +0.035
      - 0
-     - +0.054
      - 0
-     - not yet
      - not measured
 
 Records: r01_acs_sizing.rst (R01, R02), r03_plan_outline.rst, r04_resized_outline.rst, r05_pcfich_register.rst, r06_final_placed.rst, r07_routed_base.rst, signoff_base.rst, r08_base_routed.rst, r09_final_routed.rst, r10_eco.rst, signoff_r10.rst, r11_eco_rc.rst, signoff_r11.rst, r12_idle_clock.rst, r13_rc_estimate.rst, r14_timing_correlation.rst, r15_idle_rebuild.rst, r17_release.rst (R16, R17), r18_release.rst (R18, R19), r20_release.rst (R20, release 1.1), r22_base_clock_slew.rst (R22, release 1.1 of the base revision), r21_release.rst (R21, release 1.1 from an empty build folder), r23_pcfich_route.rst (R23, the widened correlator at global route).

@@ -46,7 +46,7 @@ Sign-off's timing leaves the clear arcs of registers off, so it does not time th
 
 Layout runs of this RTL:
 - R23 (commit bb96b28) stopped at the final revision's global route, 0.416 ns short on the widened correlator's winner path, which the side-by-side comparison then removed (runs/r23_pcfich_route.rst).
-- R24 (commit 7806c57, `make -k signoff` from an empty build folder) placed both revisions with setup +0.20 ns (base) and +0.21 ns (final), built their trees with +0.175 and +0.269 ns, and passed global route with +0.300 and +0.224 ns. Detailed routing was running when this commit was made, and the ECO rounds, sign-off runs and project checks had not run. Its last ECO round still ran the step as a session of its own, which this commit folds into the round.
+- R24 (commit 7806c57, `make -k signoff` from an empty build folder) placed both revisions with setup +0.20 ns (base) and +0.21 ns (final), built their trees with +0.175 and +0.269 ns, passed global route with +0.300 and +0.224 ns, and routed with no DRC marker to setup +0.013 ns (base) and -0.243 ns (final, before any ECO round) and hold +0.006 and +0.035 ns, extracted at the slow and fast corners. The ECO rounds were running when this commit was made, and the sign-off runs and project checks had not run. Its last ECO round still ran the step as a session of its own, which this commit folds into the round.
 
 The tables below are of releases 1.1 and 1.0 and of their RTL, not of this commit. The bench, coverage and mutants of this RTL pass in CI.
 
