@@ -68,7 +68,8 @@ route: cts
 # The third round strengthens the drivers of every net that the extraction shows over a limit before
 # any other repair, and aims setup at a margin that covers the estimates of the touched nets. The
 # fourth does the same in the shift mode, and the fifth mends only the last slew and capacitance
-# misses and strengthens the core reset's paths through clear pins to the ports.
+# misses and strengthens the core reset's paths through clear pins to the ports, hanging the
+# registers at the ports on a branch of their own from the top of the reset tree.
 # Clock pins over this slew at the typical corner get a buffer in the last ECO round (sign-off's
 # limit is 0.150 ns)
 CLOCK_SLEW := CLOCK_SLEW_TARGET=0.130

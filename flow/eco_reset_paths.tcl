@@ -58,9 +58,101 @@ proc stronger_master {master} {
     }
     return $best
 }
+# Hang the clear pins that end failing paths on a branch of their own from the tree's first buffer
+# The core reset's tree is built for its thousands of clear pins and is several buffers deep, so a
+# register next to a port takes its clear through the whole depth (2.0 ns of the slow corner in
+# run R25's base revision, from the first buffer to u_dci_output.count[0]). The last clear pin of
+# each failing path, where two or more buffers lie between it and the last gate before the tree,
+# is moved from its tree net to one new sg13g2_buf_8, at the pins' centre, driven from the output
+# of the first buffer after that gate. The branch takes eight pins at most, and a tree net with
+# eight loads or more is passed over for the next one down, so that no net goes over the
+# fanout limit of 8. The old nets' wires are taken up so that they are routed again. Hold repair
+# below takes the release through the shorter branch (removal) with every other hold path. The
+# branches are made once, before any other edit: OpenSTA's path enumeration (more than one path
+# an endpoint) crashed in PathExpanded::expand on the base revision of run R25 after a pass's edits.
+foreach pin $clear_pins { dict set clear_pin_names [get_full_name $pin] 1 }
+proc net_loads {net} {
+    return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+}
+proc branch_clear_pins {} {
+    global request clear_pins core_ports reset_margin clear_pin_names block dbu branched
+    set paths [find_timing_paths -path_delay max -from $request -through $clear_pins -to $core_ports \
+        -group_path_count 150 -endpoint_path_count 50 -slack_max $reset_margin]
+    set moves [dict create]
+    set seen [dict create]
+    foreach path $paths {
+        set pins [lmap point [get_property $path points] {get_property $point pin}]
+        set last -1
+        for {set i 0} {$i < [llength $pins]} {incr i} {
+            if {[dict exists $clear_pin_names [get_full_name [lindex $pins $i]]]} { set last $i }
+        }
+        if {$last < 0} continue
+        set name [get_full_name [lindex $pins $last]]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        set clear_iterm [sta::sta_to_db_pin [lindex $pins $last]]
+        set tree_net [$clear_iterm getNet]
+        if {$tree_net eq "NULL" || [string match reset_branch_net_* [$tree_net getName]]} continue
+        # The buffers that drive the clear pin, back to the first one after a gate
+        set chain {}
+        for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
+            set pin [lindex $pins $i]
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+            if {![string match sg13g2_buf_* [get_property [get_cells -of_objects $pin] ref_name]]} break
+            set chain [linsert $chain 0 [[sta::sta_to_db_pin $pin] getNet]]
+        }
+        # The first tree net from the top with room for one more load and two buffers below it
+        set root ""
+        for {set i 0} {$i <= [llength $chain] - 2} {incr i} {
+            set net [lindex $chain $i]
+            if {[net_loads $net] < 8} {
+                set root $net
+                break
+            }
+        }
+        if {$root eq ""} continue
+        set box [[$clear_iterm getInst] getBBox]
+        dict lappend moves [$root getName] [list $clear_iterm $tree_net [$box xMin] [$box yMin] $name [expr {[llength $chain] - $i}]]
+    }
+    set count 0
+    dict for {root_name members} $moves {
+        set root_net [$block findNet $root_name]
+        set members [lsort -integer -index 2 $members]
+        set groups [expr {([llength $members] + 7) / 8}]
+        for {set group 0} {$group < $groups} {incr group} {
+            set part [lrange $members [expr {$group * 8}] [expr {$group * 8 + 7}]]
+            set x [expr {[tcl::mathop::+ {*}[lmap member $part {lindex $member 2}]] / [llength $part]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap member $part {lindex $member 3}]] / [llength $part]}]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] reset_branch_drive_buffer_$branched]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set branch_net [odb::dbNet_create $block reset_branch_net_$branched]
+            foreach member $part {
+                lassign $member clear_iterm tree_net px py name depth
+                if {[$tree_net getWire] ne "NULL"} { odb::dbWire_destroy [$tree_net getWire] }
+                $clear_iterm disconnect
+                $clear_iterm connect $branch_net
+                puts "eco: branch $branched: $name from $root_name past $depth tree buffers"
+                incr count
+            }
+            [$buffer findITerm A] connect $root_net
+            [$buffer findITerm X] connect $branch_net
+            incr branched
+        }
+    }
+    return $count
+}
 set reset_margin 0.1
 set resized 0
 set buffered 0
+set branched 0
+if {[branch_clear_pins] > 0} {
+    estimate_parasitics -placement
+    foreach corner $corners {
+        read_spef -corner $corner $build/${eco_in}_$corner.spef
+    }
+    puts $summary [reset_path_line "after the branches"]
+}
 for {set pass 1} {$pass <= 4} {incr pass} {
     set paths [reset_paths $reset_margin]
     if {[llength $paths] == 0} break
@@ -113,6 +205,6 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     }
     puts $summary [reset_path_line "after pass $pass"]
 }
-puts $summary "reset paths: $resized gates resized, $buffered drive buffers"
+puts $summary "reset paths: $branched branches, $resized gates resized, $buffered drive buffers"
 
 set ::sta_preset_clear_arcs_enabled 0
