@@ -36,7 +36,11 @@ puts $summary [reset_path_line "before strengthening"]
 # Setup repair is not used, because with the clear arcs on it would also take the paths through
 # the clear pins into registers, clock gates and SRAMs, which the held reset makes don't-care.
 # Registers keep their size, as in every round. A gate with no stronger version that drives a
-# slow edge gets a buffer beside it instead.
+# slow edge gets a buffer beside it instead. A register that drives more than two loads gets an
+# sg13g2_buf_2 at the loads off the path, and a delay cell that hold repair left on a path (0.66 ns
+# at the core reset synchronizer's output in both revisions of run R26, whose branches alone left
+# dci_valid -0.055 and -0.107 ns short once routed) becomes an sg13g2_buf_2 where hold through it
+# then keeps 0.1 ns, timed with the clear arcs off and the test inputs free, as hold repair times it.
 proc stronger_master {master} {
     global dont_use
     if {![regexp {^(.*)_(\d+)$} $master -> family size]} { return "" }
@@ -146,6 +150,8 @@ set reset_margin 0.1
 set resized 0
 set buffered 0
 set branched 0
+set delays_tried [dict create]
+set isolated [dict create]
 if {[branch_clear_pins] > 0} {
     estimate_parasitics -placement
     foreach corner $corners {
@@ -158,20 +164,41 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     if {[llength $paths] == 0} break
 
     # List the gates of the pass before any edit, as the timer must not run between edits (EST-0104)
+    # A delay cell on a path is listed for a swap to a buffer, and a register that drives more than
+    # two loads for a buffer at the loads off the path.
     set edits [dict create]
+    set delays [dict create]
+    set isolations [dict create]
     foreach path $paths {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
+        set pins [lmap point [get_property $path points] {get_property $point pin}]
+        for {set i 0} {$i < [llength $pins]} {incr i} {
+            set pin [lindex $pins $i]
             if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
             set cell [get_cells -of_objects $pin]
             set name [get_full_name $cell]
             if {[dict exists $edits $name]} continue
             set master [get_property $cell ref_name]
-            if {[string match sg13g2_sdf* $master] || [string match sg13g2_dly* $master]} continue
             set inst [$block findInst $name]
             if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+            set net [get_full_name [get_nets -of_objects $pin]]
+            if {[string match sg13g2_dlygate* $master]} {
+                if {![dict exists $delays_tried $name]} { dict set delays $name $master }
+                continue
+            }
+            if {[string match sg13g2_sdf* $master]} {
+                set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+                if {[llength $loads] > 2 && $i + 1 < [llength $pins] && ![dict exists $isolated $name]} {
+                    set next_pin [get_full_name [lindex $pins [expr {$i + 1}]]]
+                    set others {}
+                    foreach load $loads {
+                        if {[get_full_name $load] ne $next_pin} { lappend others $load }
+                    }
+                    dict set isolations $name $others
+                }
+                continue
+            }
             set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-            dict set edits $name [list $master [stronger_master $master] $slew [get_full_name [get_nets -of_objects $pin]]]
+            dict set edits $name [list $master [stronger_master $master] $slew $net]
         }
     }
 
@@ -199,9 +226,51 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         puts [format "eco: pass %d: buffer after %s (%s, slew %.3f ns)" $pass $name $master $slew]
         incr buffered
     }
+    # Buffer the loads off the path of each listed register, so that its clear-to-output arc
+    # drives the path's next gate alone
+    dict for {name others} $isolations {
+        set box [[$block findInst $name] getBBox]
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $others \
+            -location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+            -buffer_name reset_path_drive_buffer_$buffered -net_name reset_path_drive_$buffered
+        puts "eco: pass $pass: buffer at [llength $others] loads of $name off the path"
+        dict set isolated $name 1
+        incr buffered
+    }
+    # Swap each listed delay cell for a buffer, and back where hold through it then falls under
+    # 0.1 ns, timed as sign-off and hold repair time it: clear arcs off, test inputs free
+    dict for {name master} $delays {
+        replace_cell $name sg13g2_buf_2
+        dict set delays_tried $name 1
+    }
     estimate_parasitics -placement
     foreach corner $corners {
         read_spef -corner $corner $build/${eco_in}_$corner.spef
+    }
+    if {[dict size $delays] > 0} {
+        set ::sta_preset_clear_arcs_enabled 0
+        unset_case_analysis [get_ports {scan_en test_mode}]
+        set reverted 0
+        dict for {name master} $delays {
+            set hold_paths [find_timing_paths -path_delay min -through [get_pins -of_objects [get_cells $name] -filter "direction == output"] -group_path_count 1]
+            set hold [expr {[llength $hold_paths] ? [get_property [lindex $hold_paths 0] slack] : "none"}]
+            if {$hold ne "none" && $hold < 0.1} {
+                replace_cell $name $master
+                incr reverted
+                puts "eco: pass $pass: $name kept as $master, hold through it $hold ns as a buffer"
+            } else {
+                puts "eco: pass $pass: $name $master -> sg13g2_buf_2, hold through it $hold ns"
+                incr resized
+            }
+        }
+        set_case_analysis 0 [get_ports {scan_en test_mode}]
+        set ::sta_preset_clear_arcs_enabled 1
+        if {$reverted > 0} {
+            estimate_parasitics -placement
+            foreach corner $corners {
+                read_spef -corner $corner $build/${eco_in}_$corner.spef
+            }
+        }
     }
     puts $summary [reset_path_line "after pass $pass"]
 }
