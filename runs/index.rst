@@ -402,7 +402,7 @@ Each run that decided something has a record in this folder. Figures are from th
    * - R24
      - 7806c57, empty build folder
      - base
-     - routed, 0 markers; ECO rounds running when recorded
+     - routed, 0 markers; stopped in the ECO rounds, which R25 went on with from its build folder
      - +0.013 routed, extracted
      - 0
      - +0.006
@@ -412,12 +412,72 @@ Each run that decided something has a record in this folder. Figures are from th
    * - R24
      - 7806c57, empty build folder
      - final
-     - routed, 0 markers; ECO rounds running when recorded
+     - routed, 0 markers; stopped in the ECO rounds, which R25 went on with from its build folder
      - -0.243 routed, extracted
      - -0.831
      - +0.035
      - 0
      - 0
      - not measured
+   * - R25
+     - 77036d4, R24's build folder
+     - base
+     - last ECO round; stopped after it (reset path -0.784 ns)
+     - +0.466 extracted
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 656,586
+   * - R25
+     - 77036d4, R24's build folder
+     - final
+     - fourth ECO round; stopped
+     - +0.654 extracted (round 4, shift mode)
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 738,671
+   * - R26
+     - e185fde, R25's build folder
+     - base
+     - last ECO round, views; stopped (reset path -0.055 ns)
+     - +0.465 extracted
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 656,586
+   * - R26
+     - e185fde, R25's build folder
+     - final
+     - last ECO round, views; stopped (reset path -0.107 ns)
+     - +0.476 extracted
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 738,671
+   * - R27
+     - 0b84825, R26's build folder
+     - base
+     - make signoff, sign-off runs; reset path -0.387 ns
+     - @R27SB@
+     - 0
+     - @R27HB@
+     - 0
+     - 0
+     - 656,586
+   * - R27
+     - 0b84825, R26's build folder
+     - final
+     - make signoff, sign-off runs; reset paths pass
+     - @R27SF@
+     - 0
+     - @R27HF@
+     - 0
+     - 0
+     - 738,671
 
-Records: r01_acs_sizing.rst (R01, R02), r03_plan_outline.rst, r04_resized_outline.rst, r05_pcfich_register.rst, r06_final_placed.rst, r07_routed_base.rst, signoff_base.rst, r08_base_routed.rst, r09_final_routed.rst, r10_eco.rst, signoff_r10.rst, r11_eco_rc.rst, signoff_r11.rst, r12_idle_clock.rst, r13_rc_estimate.rst, r14_timing_correlation.rst, r15_idle_rebuild.rst, r17_release.rst (R16, R17), r18_release.rst (R18, R19), r20_release.rst (R20, release 1.1), r22_base_clock_slew.rst (R22, release 1.1 of the base revision), r21_release.rst (R21, release 1.1 from an empty build folder), r23_pcfich_route.rst (R23, the widened correlator at global route).
+Records: r01_acs_sizing.rst (R01, R02), r03_plan_outline.rst, r04_resized_outline.rst, r05_pcfich_register.rst, r06_final_placed.rst, r07_routed_base.rst, signoff_base.rst, r08_base_routed.rst, r09_final_routed.rst, r10_eco.rst, signoff_r10.rst, r11_eco_rc.rst, signoff_r11.rst, r12_idle_clock.rst, r13_rc_estimate.rst, r14_timing_correlation.rst, r15_idle_rebuild.rst, r17_release.rst (R16, R17), r18_release.rst (R18, R19), r20_release.rst (R20, release 1.1), r22_base_clock_slew.rst (R22, release 1.1 of the base revision), r21_release.rst (R21, release 1.1 from an empty build folder), r23_pcfich_route.rst (R23, the widened correlator at global route), r27_release.rst (R25, R26, R27: the reset paths to the ports and the layouts of the repaired RTL).
