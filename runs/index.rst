@@ -463,9 +463,9 @@ Each run that decided something has a record in this folder. Figures are from th
      - 0b84825, R26's build folder
      - base
      - make signoff, sign-off runs; reset path -0.387 ns
-     - @R27SB@
+     - +0.437 sign-off (record run)
      - 0
-     - @R27HB@
+     - +0.049
      - 0
      - 0
      - 656,586
@@ -473,9 +473,9 @@ Each run that decided something has a record in this folder. Figures are from th
      - 0b84825, R26's build folder
      - final
      - make signoff, sign-off runs; reset paths pass
-     - @R27SF@
+     - +0.476 sign-off (record run)
      - 0
-     - @R27HF@
+     - +0.052
      - 0
      - 0
      - 738,671
