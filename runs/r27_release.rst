@@ -158,7 +158,14 @@ Sign-off
 
 ::
 
-    (not finished when this record was committed)
+    base:  PASS  rebuilt      5 of 5 items passed, 2 s
+           PASS  clocks       22 of 22 items passed, 539 s
+           PASS  record       17 of 17 items passed, 0 s
+           SIGNOFF PASS vistula_base: 31 passed; not applicable: frozen, levels, faults
+    final: PASS  record       17 of 17 items passed, 0 s
+           SIGNOFF PASS vistula_final: 31 passed; not applicable: frozen, levels, faults
+
+They ended by 17:12 (base) and 17:18 UTC (final). Sign-off does not time the clear arcs, so the base revision's SIGNOFF PASS leaves its ``make check-reset-paths`` miss open; signoff/pending names it under the project's own key.
 
 .. list-table:: Sign-off figures (runs/signoff.csv as R27 recorded it)
    :header-rows: 1

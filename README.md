@@ -10,7 +10,7 @@ The table gives run R27 of commit 0b84825, the RTL with the five repairs listed 
 
 | Target | Limit | Base | Final | Source | State |
 |---|---|---|---|---|---|
-| sign-off verdict, release bars | SIGNOFF PASS | record run: every check passed but rebuilt (abstract/ then held release 1.1's views); `signoff run --release` not finished at this commit | the same | R27 | open |
+| sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `signoff run --release` (the reset-path row of signoff/pending is the project's own) | SIGNOFF PASS, 31 checks, `signoff run --release` | R27 | met; base not closed while make check-reset-paths misses |
 | reset paths through clear pins to the ports (make check-reset-paths), both modes and corners | 0 ns | dci_valid -0.387 ns (functional mode, slow corner) | pass, worst dci_valid +0.100 ns (slow) | R27 | base missed, final met |
 | setup, all modes and corners, extracted | 0 ns, 250 ps uncertainty, 5% derates | +0.437 ns | +0.476 ns | R27 sign-off | met |
 | hold | 0 ns, 50 ps uncertainty | +0.049 ns | +0.052 ns | R27 sign-off | met |
@@ -35,10 +35,9 @@ The logic-cell figure is the plan's count of mapped cells without buffers and ti
 
 ## Status
 
-Closed: the five repairs below are in the RTL and pass the bench; the final revision is laid out on it and passes every project check, `make check-reset-paths` included. Both revisions passed every check of `signoff run --record` but rebuilt, which failed only because abstract/ then held release 1.1's views; this commit holds R27's views, and `signoff run --release` on both revisions was running when it was made, so neither revision is signed off yet, and the base revision cannot be while its reset path misses. Release 1.1 (run R21, commit 493ba2f) and release 1.0 (run R17, commit ac76ab9) stay signed off, with their tables below.
+Closed: the five repairs below are in the RTL and pass the bench; the final revision is laid out on it and passes every project check, `make check-reset-paths` included. After `make views-commit`, `signoff run --release` gave SIGNOFF PASS on both revisions (31 checks each, the record within its bars), so the final revision is signed off on the repaired RTL. The base revision passes sign-off too, but is not closed while its reset path misses `make check-reset-paths` (below). Release 1.1 (run R21, commit 493ba2f) and release 1.0 (run R17, commit ac76ab9) stay signed off, with their tables below.
 
 Open, plainly:
-- `signoff run --release` of R27 on both revisions, started at 16:40 and 16:44 UTC after `make views-commit`, had not ended when this commit was made (its record runs took 79 and 84 minutes). It is to be run again from this commit's clone with R27's build folder: `signoff run signoff/vistula_REV.toml --release -j 6`.
 - The base revision misses `make check-reset-paths`: the core reset's path from `view_hold` through the reset synchronizer's clear and the clear of `u_dci_output.count[0]` to `dci_valid` arrives 0.387 ns late against its 4.2 ns output budget (functional mode, slow corner, R27's extraction; the fast corner and the other ports pass, demap_ready +1.023 ns, mtch_tvalid +0.453 ns; the check stops at its first failing mode and corner, so the base revision's shift mode was not run). signoff/pending lists it. The last ECO round's reset-path step had the path at +0.286 ns (estimate), but the round's hold repair then put a delay cell (0.68 ns at the slow corner) at `view_hold`'s output, for removal at the synchronizer's clear pins, which the repair times with 0.2 ns of uncertainty between clk_reg and clk_core (0.05 ns at sign-off; 0.479 ns of removal slack at sign-off's margin with the cell, about 0.23 ns without it). The step times the reset paths before hold repair and not after it. The final revision's round added no such cell on its path, and passes at +0.100 ns. Mend: time the reset paths again after hold repair and keep its delay cells off them, or strengthen the rest of the path until it holds the delay; the base revision then needs the last ECO round, the finish stage, the views and both sign-off runs again, about 2 h 30 min.
 - The step's figures before routing were 0.10 to 0.14 ns better than the routed ones in R26 and R27 (final +0.243 estimated, +0.100 routed); its 0.1 ns margin is the least it needs.
 - On the final databases, clock-tree buffers lie up to 175.5 um (base, clkload157) and 167.5 um (final, delaybuf_47_clk_core) from the nearest spare group's centre (`make list-spares`). `make check-floorplan` judges the reach on the placed database only, where it is 143.1 um.
