@@ -83,7 +83,7 @@ eco: route
 	    ECO_IN=6_eco2 ECO_OUT=6_eco3 ECO_NAME=eco3 ECO_DRIVERS_FIRST=1 ECO_SETUP_MARGIN=0.3 $(RUN_OPENROAD) flow/eco.tcl)
 	$(call stage,eco4,flow/setup.tcl flow/rc.tcl flow/extract.tcl flow/eco.tcl flow/ties.tcl flow/eco_common.tcl flow/eco_route.tcl flow/clock_split.tcl flow/clock_balance.tcl constraints/shift.sdc $(BUILD)/6_eco3.odb,\
 	    ECO_IN=6_eco3 ECO_OUT=6_eco4 ECO_NAME=eco4 ECO_MODE=shift ECO_DRIVERS_FIRST=1 ECO_SETUP_MARGIN=0.3 $(RUN_OPENROAD) flow/eco.tcl)
-	$(call stage,eco5,flow/setup.tcl flow/rc.tcl flow/extract.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_pins.tcl flow/eco_reset_paths.tcl flow/clock_slew.tcl constraints/func.sdc $(BUILD)/6_eco4.odb,\
+	$(call stage,eco5,flow/setup.tcl flow/rc.tcl flow/extract.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_pins.tcl flow/eco_annotate.tcl flow/eco_reset_paths.tcl flow/clock_slew.tcl constraints/func.sdc $(BUILD)/6_eco4.odb,\
 	    $(CLOCK_SLEW) CLOCK_SLEW_DB=6_eco4 $(RUN_OPENROAD) flow/clock_slew.tcl && \
 	    ECO_IN=6_eco4 ECO_OUT=6_eco $(RUN_OPENROAD) flow/eco_pins.tcl && \
 	    $(CLOCK_SLEW) CLOCK_SLEW_DB=6_eco $(RUN_OPENROAD) flow/clock_slew.tcl)

@@ -7,6 +7,7 @@ set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
 set eco_mode func
 source $flow_dir/eco_common.tcl
+source $flow_dir/eco_annotate.tcl
 # Repair to the margins of the constraints, as in every repair session
 set ::repair_margins 1
 set ::clock_tree_built 1
@@ -23,10 +24,7 @@ remove_fillers
 global_route -start_incremental
 
 # Estimate and read the extraction once more, which the resizer needs before its first buffer (EST-0104)
-estimate_parasitics -placement
-foreach corner $corners {
-    read_spef -corner $corner $build/${eco_in}_$corner.spef
-}
+annotate
 
 # Find the nets of every pin over a limit
 report_check_types -max_slew -max_capacitance -violators -digits 3 > $reports/${eco_out}_violators.rpt
@@ -132,18 +130,18 @@ incr fixes $clock_buffers
 # Estimate the new and changed nets and read the extraction again for the others, as the resizer
 # stops on a mix of estimated, extracted and new unannotated nets (EST-0104, run R16)
 if {$fixes > 0} {
-    estimate_parasitics -placement
-    foreach corner $corners {
-        read_spef -corner $corner $build/${eco_in}_$corner.spef
-    }
+    annotate
 }
 
-source $flow_dir/eco_reset_paths.tcl
-
 # Repair hold with the test inputs freed, so that the scan inputs' paths take part
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 0.05
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+proc repair_hold {} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_timing -hold -hold_margin 0.05
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+repair_hold
+
+source $flow_dir/eco_reset_paths.tcl
 puts $summary [slack_line "after the edits, before legalization"]
 puts $summary [electrical_line "after the edits, before legalization"]
 

@@ -1,11 +1,11 @@
 # Reset paths to the ports
-# Sourced by flow/eco_pins.tcl after its edits, with the extraction read again.
+# Sourced by flow/eco_pins.tcl after its edits and its hold repair, with the parasitics annotated.
 # The core reset, which view_hold requests on a clk_reg edge, clears the flops behind dci_valid,
 # demap_ready and mtch_tvalid through its synchronizer and its tree of some 6,000 clear pins, and
 # must reach the ports within their output delays. OpenSTA times a clear pin as an arc to the
 # register's output only with sta_preset_clear_arcs_enabled, which sign-off leaves off, so the
 # arcs are turned on here, the gates on these paths alone are strengthened, and the arcs are
-# turned off again before hold repair. make check-reset-paths judges the result.
+# turned off again for a second hold repair. make check-reset-paths judges the result.
 
 # Time the clear pins as arcs
 set ::sta_preset_clear_arcs_enabled 1
@@ -36,8 +36,7 @@ puts $summary [reset_path_line "before strengthening"]
 # Setup repair is not used, because with the clear arcs on it would also take the paths through
 # the clear pins into registers, clock gates and SRAMs, which the held reset makes don't-care.
 # Registers keep their size, as in every round. A gate with no stronger version that drives a
-# slow edge gets a buffer beside it instead. A register that drives more than two loads gets an
-# sg13g2_buf_2 at the loads off the path, and a delay cell that hold repair left on a path (0.66 ns
+# slow edge gets a buffer beside it instead. A delay cell that hold repair left on a path (0.66 ns
 # at the core reset synchronizer's output in both revisions of run R26, whose branches alone left
 # dci_valid -0.055 and -0.107 ns short once routed) becomes an sg13g2_buf_2 where hold through it
 # then keeps 0.1 ns, timed with the clear arcs off and the test inputs free, as hold repair times it.
@@ -146,79 +145,101 @@ proc branch_clear_pins {} {
     }
     return $count
 }
-set reset_margin 0.1
+# Set the margin over the repair sessions' 0.2 ns skew between clk_reg and clk_core
+# The paths are timed with that skew on top of sign-off's uncertainty. Before the new and changed
+# nets were estimated (flow/eco_annotate.tcl), the step's figures were 0.2 to 0.34 ns better than
+# the routed ones in run R27.
+set reset_margin 0.25
 set resized 0
 set buffered 0
 set branched 0
 set delays_tried [dict create]
 set isolated [dict create]
+set driven [dict create]
 if {[branch_clear_pins] > 0} {
-    estimate_parasitics -placement
-    foreach corner $corners {
-        read_spef -corner $corner $build/${eco_in}_$corner.spef
-    }
+    annotate
     puts $summary [reset_path_line "after the branches"]
 }
+set before_pass [get_property [lindex [reset_paths 1e6] 0] slack]
 for {set pass 1} {$pass <= 4} {incr pass} {
     set paths [reset_paths $reset_margin]
     if {[llength $paths] == 0} break
 
-    # List the gates of the pass before any edit, as the timer must not run between edits (EST-0104)
-    # A delay cell on a path is listed for a swap to a buffer, and a register that drives more than
-    # two loads for a buffer at the loads off the path.
+    # List the cells of the pass before any edit, as the timer must not run between edits (EST-0104)
+    # A delay cell on a path is listed for a swap to a buffer. A register, or a gate ahead of the
+    # path's first clear pin, that drives more than two loads is listed for a buffer at the loads
+    # off the path, so that the path's nets carry the path alone and hold repair can delay the
+    # other loads (the reset synchronizer's first stage among them) without delaying the path.
+    # A register with a slow edge at its output is listed for a buffer at the path's next pin.
+    # The gates ahead of the first clear pin also carry the release to the reset synchronizer,
+    # whose removal they set, so they are edited only from the third pass on, when two passes on
+    # the rest of the path have not met the margin.
     set edits [dict create]
     set delays [dict create]
     set isolations [dict create]
+    set drives [dict create]
     foreach path $paths {
         set pins [lmap point [get_property $path points] {get_property $point pin}]
+        set first [llength $pins]
         for {set i 0} {$i < [llength $pins]} {incr i} {
+            if {[dict exists $clear_pin_names [get_full_name [lindex $pins $i]]]} {
+                set first $i
+                break
+            }
+        }
+        set start [expr {$pass >= 3 ? 0 : $first + 1}]
+        for {set i $start} {$i + 1 < [llength $pins]} {incr i} {
             set pin [lindex $pins $i]
             if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
             set cell [get_cells -of_objects $pin]
             set name [get_full_name $cell]
-            if {[dict exists $edits $name]} continue
+            if {[dict exists $edits $name] || [dict exists $isolations $name] || [dict exists $drives $name]} continue
             set master [get_property $cell ref_name]
-            set inst [$block findInst $name]
+            # The database spells brackets in instance names with escapes, so it is asked by object
+            set inst [sta::sta_to_db_inst $cell]
             if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
             set net [get_full_name [get_nets -of_objects $pin]]
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
             if {[string match sg13g2_dlygate* $master]} {
                 if {![dict exists $delays_tried $name]} { dict set delays $name $master }
                 continue
             }
-            if {[string match sg13g2_sdf* $master]} {
-                set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
-                if {[llength $loads] > 2 && $i + 1 < [llength $pins] && ![dict exists $isolated $name]} {
-                    set next_pin [get_full_name [lindex $pins [expr {$i + 1}]]]
-                    set others {}
-                    foreach load $loads {
-                        if {[get_full_name $load] ne $next_pin} { lappend others $load }
-                    }
-                    dict set isolations $name $others
+            set register [string match sg13g2_sdf* $master]
+            set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+            set next_pin [get_full_name [lindex $pins [expr {$i + 1}]]]
+            if {($register || $i < $first) && [llength $loads] > 2 && ![dict exists $isolated $name]} {
+                set others {}
+                foreach load $loads {
+                    if {[get_full_name $load] ne $next_pin} { lappend others $load }
+                }
+                dict set isolations $name [list $inst $others]
+            }
+            if {$register} {
+                if {$slew > 0.3 && ![dict exists $driven $name]} {
+                    dict set drives $name [list $inst [get_pins $next_pin] $slew]
                 }
                 continue
             }
-            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-            dict set edits $name [list $master [stronger_master $master] $slew $net]
+            dict set edits $name [list $master [stronger_master $master] $slew $net $inst]
         }
     }
 
     # Resize, then buffer each slow gate that has no stronger version
     # The resizer needs fresh estimates between the two (EST-0104).
+    set pass_resized {}
     dict for {name edit} $edits {
-        lassign $edit master stronger slew net
+        lassign $edit master stronger slew net inst
         if {$stronger eq ""} continue
         replace_cell $name $stronger
+        lappend pass_resized [list $name $master]
         puts "eco: pass $pass: $name $master -> $stronger"
         incr resized
     }
-    estimate_parasitics -placement
-    foreach corner $corners {
-        read_spef -corner $corner $build/${eco_in}_$corner.spef
-    }
+    annotate
     dict for {name edit} $edits {
-        lassign $edit master stronger slew net
+        lassign $edit master stronger slew net inst
         if {$stronger ne "" || $slew <= 0.3} continue
-        set box [[$block findInst $name] getBBox]
+        set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
         insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list $x $y] \
@@ -226,15 +247,26 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         puts [format "eco: pass %d: buffer after %s (%s, slew %.3f ns)" $pass $name $master $slew]
         incr buffered
     }
-    # Buffer the loads off the path of each listed register, so that its clear-to-output arc
-    # drives the path's next gate alone
-    dict for {name others} $isolations {
-        set box [[$block findInst $name] getBBox]
+    # Buffer the loads off the path of each listed cell, so that it drives the path's next gate alone
+    dict for {name isolation} $isolations {
+        lassign $isolation inst others
+        set box [$inst getBBox]
         insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $others \
             -location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
             -buffer_name reset_path_drive_buffer_$buffered -net_name reset_path_drive_$buffered
         puts "eco: pass $pass: buffer at [llength $others] loads of $name off the path"
         dict set isolated $name 1
+        incr buffered
+    }
+    # Drive the path's next pin from a buffer beside each listed register
+    dict for {name drive} $drives {
+        lassign $drive inst next_pin slew
+        set box [$inst getBBox]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $next_pin \
+            -location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] \
+            -buffer_name reset_path_drive_buffer_$buffered -net_name reset_path_drive_$buffered
+        puts [format "eco: pass %d: buffer at the path's next pin after %s (slew %.3f ns)" $pass $name $slew]
+        dict set driven $name 1
         incr buffered
     }
     # Swap each listed delay cell for a buffer, and back where hold through it then falls under
@@ -243,10 +275,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         replace_cell $name sg13g2_buf_2
         dict set delays_tried $name 1
     }
-    estimate_parasitics -placement
-    foreach corner $corners {
-        read_spef -corner $corner $build/${eco_in}_$corner.spef
-    }
+    annotate
     if {[dict size $delays] > 0} {
         set ::sta_preset_clear_arcs_enabled 0
         unset_case_analysis [get_ports {scan_en test_mode}]
@@ -266,14 +295,89 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         set_case_analysis 0 [get_ports {scan_en test_mode}]
         set ::sta_preset_clear_arcs_enabled 1
         if {$reverted > 0} {
-            estimate_parasitics -placement
-            foreach corner $corners {
-                read_spef -corner $corner $build/${eco_in}_$corner.spef
-            }
+            annotate
         }
     }
     puts $summary [reset_path_line "after pass $pass"]
+
+    # Undo the pass's resizes and stop where the pass left the worst path slower
+    # Larger gates load the gates before them, and in a probe on run R27's base database the third
+    # and fourth passes lost 0.14 ns that way.
+    set after_pass [get_property [lindex [reset_paths 1e6] 0] slack]
+    if {$after_pass < $before_pass} {
+        foreach resize $pass_resized {
+            lassign $resize name master
+            replace_cell $name $master
+            incr resized -1
+        }
+        annotate
+        puts $summary [reset_path_line "after pass $pass with its [llength $pass_resized] resizes undone"]
+        break
+    }
+    set before_pass $after_pass
 }
 puts $summary "reset paths: $branched branches, $resized gates resized, $buffered drive buffers"
 
+# Repair the hold that the edits took, with the nets of the worst paths to each port kept as
+# they are
+set kept {}
+set first_clear_pins {}
+foreach path [reset_paths 1e6] {
+    set first ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {$first eq "" && [dict exists $clear_pin_names [get_full_name $pin]]} { set first [get_full_name $pin] }
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+        lappend kept [get_nets -of_objects $pin]
+    }
+    if {$first ne ""} { lappend first_clear_pins $first }
+}
+set kept [lsort -unique $kept]
+set first_clear_pins [lsort -unique $first_clear_pins]
+set_dont_touch $kept
+set ::sta_preset_clear_arcs_enabled 0
+repair_hold
+unset_dont_touch $kept
+
+# Delay the release at each path's first clear pin that still misses the hold margin
+# The kept nets carry the release to the reset synchronizer's last stage, where the removal check
+# lost 0.1 ns to the edits in a probe on run R27's base database. The pin gets a cell of its
+# own, the weakest buffer first and then each longer delay cell, until the margin holds, so that
+# the path to the port takes only the delay that the removal needs.
+proc release_hold {pin_name} {
+    set paths [find_timing_paths -path_delay min -to [get_pins $pin_name] -group_path_count 1]
+    if {[llength $paths] == 0} {
+        stage_fail "no removal check at $pin_name"
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+set padded 0
+foreach pin_name $first_clear_pins {
+    set slack [release_hold $pin_name]
+    if {$slack >= 0.05} continue
+    set box [[sta::sta_to_db_pin [get_pins $pin_name]] getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $pin_name] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name reset_release_delay_$padded -net_name reset_release_net_$padded
+    # insert_buffer may add a number to the name, so the new cell is found from the pin
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"]
+    set buffer_name [get_full_name [get_cells -of_objects $driver]]
+    if {![string match reset_release_delay_* $buffer_name]} {
+        stage_fail "no new cell in front of $pin_name"
+    }
+    foreach master {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+        if {$master ne "sg13g2_buf_1"} { replace_cell $buffer_name $master }
+        annotate
+        set padded_slack [release_hold $pin_name]
+        if {$padded_slack >= 0.05} break
+    }
+    puts $summary [format "release at %s: hold %.3f ns, %.3f ns behind %s" $pin_name $slack $padded_slack $master]
+    incr padded
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Time the paths once more
+set ::sta_preset_clear_arcs_enabled 1
+puts $summary [reset_path_line "after the second hold repair, [llength $kept] path nets kept"]
 set ::sta_preset_clear_arcs_enabled 0
