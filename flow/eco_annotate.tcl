@@ -2,8 +2,8 @@
 # Sourced by flow/eco_pins.tcl after its database and extraction are read. read_spef drops every
 # estimate of a net that its file does not name, so a net that the session has made would be
 # timed with its pin capacitance alone, and a net that it has changed with its old wire. In a
-# probe on run R27's base database, a new branch of the reset tree was timed with 0.005 pF for
-# its 0.21 pF of wire. annotate therefore reads, for each corner, one file that holds the
+# probe on run R27's final database, a new branch of the reset tree was timed without its
+# 0.209 pF of wire. annotate therefore reads, for each corner, one file that holds the
 # extraction of every unchanged net and the placement estimate of every new or changed net.
 
 # Record each net's pins as extracted

@@ -340,10 +340,10 @@ repair_hold
 unset_dont_touch $kept
 
 # Delay the release at each path's first clear pin that still misses the hold margin
-# The kept nets carry the release to the reset synchronizer's last stage, where the removal check
-# lost 0.1 ns to the edits in a probe on run R27's base database. The pin gets a cell of its
-# own, the weakest buffer first and then each longer delay cell, until the margin holds, so that
-# the path to the port takes only the delay that the removal needs.
+# The kept nets carry the release to the reset synchronizer's last stage, whose removal read
+# -0.049 ns with the repair margins after the edits in run R28's base revision. The pin gets a
+# cell of its own, the weakest buffer first and then each longer delay cell, until the margin
+# holds, so that the path to the port takes only the delay that the removal needs.
 proc release_hold {pin_name} {
     set paths [find_timing_paths -path_delay min -to [get_pins $pin_name] -group_path_count 1]
     if {[llength $paths] == 0} {

@@ -107,7 +107,7 @@ The round ended at setup +0.465 ns (base) and +0.476 ns (final), hold +0.051 and
      - +3.4 and more
      - +2.7 and more
 
-At the fast corner every port passed in both revisions (dci_valid +2.218 and +2.369 ns). The base revision's path, routed (slow corner): ``view_hold`` clock to output 0.39 ns, a new delay cell ``hold12701`` 0.68 ns, the inverter (sg13g2_inv_2) 0.32 ns, the o21ai gate and its drive buffer 0.37 ns, the synchronizer's clear to output 0.22 ns, the swapped ``hold12408`` 0.14 ns, the test-mode gates 0.19 ns, the tree's first buffer and the branch 0.47 ns, ``u_dci_output.count[0]`` clear to output 0.63 ns into eight loads, and three gates to the port 0.90 ns: 7.751 ns of arrival against 7.364 ns required. The round's hold repair had put ``hold12701`` at ``view_hold``'s output after the step: the repair times the removal at the synchronizer's clear pins (``u_core_reset.stage1`` and ``stage2``) from clk_reg into clk_core with the repair margins' 0.2 ns of uncertainty between the two clocks and a 0.05 ns hold margin, and the step, which had made that segment faster, does not time the reset paths again after hold repair. With sign-off's 0.05 ns of uncertainty the removal there reads +0.479 ns with the cell, of which the cell gives 0.25 ns at the fast corner. The final revision's two hold buffers did not land on its path. The step's estimates before routing were 0.10 to 0.14 ns better than the routed figures (R26 and R27).
+At the fast corner every port passed in both revisions (dci_valid +2.218 and +2.369 ns). The base revision's path, routed (slow corner): ``view_hold`` clock to output 0.39 ns, a new delay cell ``hold12701`` 0.68 ns, the inverter (sg13g2_inv_2) 0.32 ns, the o21ai gate and its drive buffer 0.37 ns, the synchronizer's clear to output 0.22 ns, the swapped ``hold12408`` 0.14 ns, the test-mode gates 0.19 ns, the tree's first buffer and the branch 0.47 ns, ``u_dci_output.count[0]`` clear to output 0.63 ns into eight loads, and three gates to the port 0.90 ns: 7.751 ns of arrival against 7.364 ns required. The round's hold repair had put ``hold12701`` at ``view_hold``'s output after the step: the repair times the removal at the synchronizer's clear pins (``u_core_reset.stage1`` and ``stage2``) from clk_reg into clk_core with the repair margins' 0.2 ns of uncertainty between the two clocks and a 0.05 ns hold margin, and the step, which had made that segment faster, does not time the reset paths again after hold repair. With sign-off's 0.05 ns of uncertainty the removal there reads +0.479 ns with the cell, of which the cell gives 0.25 ns at the fast corner. The final revision's two hold buffers did not land on its path. The step's figures carry the repair sessions' 0.2 ns of skew between clk_reg and clk_core on top of sign-off's uncertainty. With that taken out, they were 0.2 ns (base, counting ``hold12701``) and 0.34 ns (final) better than the routed figures, because the step timed its new nets without their wire (runs/r28_release.rst).
 
 Project checks
 --------------

@@ -2,46 +2,45 @@
 
 Vistula-PDCCH is the LTE eMBMS and 5G broadcast control-region decoder and MCH extractor of a broadcast receiver modem, built as one flat hard block in IHP SG13G2 at 120 MHz with seven SRAMs. It takes soft REGs from the demapper and resolves the CFI from PCFICH. It searches the common and UE-specific search spaces with one tail-biting Viterbi decoder (32 add-compare-select units), and posts every DCI whose CRC matches a programmed RNTI. It also decodes PBCH, and parses MCH transport blocks into MTCH and MCCH SDUs on AXI4-Stream. It comes in two revisions with identical pins in one outline. The base revision is the first; the final revision adds SC-PTM reception (G-RNTI table, SC-RNTI and SC-MCCH occasions).
 
-![Routed base revision, run R27](runs/r27_routed_base.png)
+![Routed base revision, run R28](runs/r28_routed_base.png)
 
 ## Targets and results
 
-The table gives run R27 of commit 0b84825, the RTL with the five repairs listed under Status: `make -k signoff` on a clean clone, with the build folder of runs R24 to R26 copied in at build/REV, so that every flow stage whose input files were unchanged kept its database (synthesis to the fourth ECO round are R24's and R25's, the last ECO round and all that follows ran in R27), `signoff` 1.6d, then `make views-commit` and `signoff run --release` on each revision. runs/r27_release.rst is the record of R25 to R27, and runs/index.rst lists every run.
+The table gives run R28 of commit 41e4498, the RTL with the five repairs listed under Status: `make -k signoff` on a clean clone, with the build folder of run R27 copied in at build/REV, so that every flow stage whose input files were unchanged kept its database (synthesis to the fourth ECO round are R24's and R25's, the last ECO round and all that follows ran in R28), `signoff` 1.6d, then `make views-commit` and `signoff run --release` on each revision. Later commits change only comments, documents, and the views and sign-off record that this run made. runs/r28_release.rst is the record of R28, runs/r27_release.rst that of R25 to R27, and runs/index.rst lists every run.
 
 | Target | Limit | Base | Final | Source | State |
 |---|---|---|---|---|---|
-| sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `signoff run --release` (the reset-path row of signoff/pending is the project's own) | SIGNOFF PASS, 31 checks, `signoff run --release` | R27 | met; base not closed while make check-reset-paths misses |
-| reset paths through clear pins to the ports (make check-reset-paths), both modes and corners | 0 ns | dci_valid -0.387 ns (functional mode, slow corner) | pass, worst dci_valid +0.100 ns (slow) | R27 | base missed, final met |
-| setup, all modes and corners, extracted | 0 ns, 250 ps uncertainty, 5% derates | +0.437 ns | +0.476 ns | R27 sign-off | met |
-| hold | 0 ns, 50 ps uncertainty | +0.049 ns | +0.052 ns | R27 sign-off | met |
-| slew, capacitance, fanout; clock-pin slew; DRC, LVS, routing, antennas; IR drop; equivalence, crossings, gate-level bench | pass; clock slew 150 ps at the typical corner | pass; worst clock pin 98.1 ps; IR 0.075% (0.898 mV, VDD); 0 DRC markers | pass; worst clock pin 119.9 ps; IR 0.087% (1.048 mV, VDD); 0 DRC markers | R27 sign-off | met |
-| workload power, sign-off | recorded | 14.25 mW | 14.48 mW | R27 sign-off | recorded |
-| idle power, standard cells and decap, typical corner (make check-idle-power) | 15% of the workload's | 1.554 mW, 13.8% of 11.297 mW | 1.637 mW, 14.2% of 11.530 mW | R27 | met |
-| hand-off views and their checks (make check-port-budgets, check-views-read, check-lef-pins) | built, committed, each check passing | pass; 564 budget checks; chip-top session hold +0.362 ns slow, +0.073 ns fast | pass; 564 budget checks; hold +0.444 / +0.121 ns | R27 | met |
-| skew window clk_reg against clk_core at the pins, from the views | 0.15 ns either way | slow 0.778 later / 1.004 earlier; fast 0.283 / 0.337 | slow 0.778 / 1.069; fast 0.307 / 0.367 | R27 views | met |
-| spare cells (groups, cells, ties); farthest standard cell from a group | about 150 um, about 2% of logic cells | 77, 1,001, 308; 143.1 um placed, 175.5 um on the final database | 75, 975, 300; 143.1 um placed, 167.5 um on the final database | make check-floorplan, make list-spares, R27 | met when placed; tree buffers beyond it, see Status |
-| decap cells, capacitance (make report-decap, final database) | in every row where it fits | 35,705, 1,562.8 pF | 27,294, 1,168.3 pF | R27 | met |
-| first ECO round, changed cells | about 100 | 18 | 37 | R25 (kept by R27) | met |
-| logic cells (plan's count, synthesis log) | about 29,000 / 31,500 | 34,808 | 38,388 | R24 (kept by R27) | over the estimate, see doc/plan.rst |
-| utilization by the plan's definition, with spares | near 50% / 54% | 49.6% (48.3% without) | 55.6% (54.3%) | make check-floorplan, R27 | met |
-| outline | one for both, about 3:2 | die 1,836.48 x 1,232.28 um | the same, identical pins | make pin-diff and make check-lef-pins in R27: 383 pins identical | met |
-| flops behind clock gates (make check-gating) | 85% | 98.6% of 6,144 | 98.8% of 7,027 | R27 | met |
-| full scan, shift through every chain (make check-scan) | every flop on a chain | 6,144 flops on 8 chains, 77 spare flops apart, pass | 7,027 flops on 8 chains, 75 spare flops apart, pass | R27 | met |
-| SRAM clock lead, clk_reg balance (make check-clocks, slow corner) | 0.7 +/- 0.25 ns, 0.1 ns | lead 0.624 to 0.820 ns; clk_reg -0.044 ns | lead 0.536 to 0.768 ns; clk_reg +0.041 ns | R27 | met |
-| search of 44 blind decodes, cycles per blind decode | 30,000, 650 | 16,054, 554 | 16,054, 554 | bench workload run in R27's sign-off | met |
-| testbench, coverage, mutants | all pass, 90%, 26 of 30 | pass, 99.4% lines, 98.3% branches; mutants 30 of 30, 19 of 20 in control | pass, 99.4% lines, 98.4% branches; mutants 30 of 30, 19 of 20 in control | R27 sign-off | met |
+| sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `signoff run --release` | SIGNOFF PASS, 31 checks, `signoff run --release` | R28 | met |
+| reset paths through clear pins to the ports (make check-reset-paths), both modes and corners | 0 ns | pass, worst dci_valid +0.713 ns (functional mode, slow corner) | pass, worst dci_valid +0.622 ns (slow) | R28 | met |
+| setup, all modes and corners, extracted | 0 ns, 250 ps uncertainty, 5% derates | +0.340 ns (scan shift, recovery from rst_core_n) | +0.476 ns | R28 sign-off | met |
+| hold | 0 ns, 50 ps uncertainty | +0.052 ns | +0.052 ns | R28 sign-off | met |
+| slew, capacitance, fanout; clock-pin slew; DRC, LVS, routing, antennas; IR drop; equivalence, crossings, gate-level bench | pass; clock slew 150 ps at the typical corner | pass; worst clock pin 98.1 ps; IR 0.075% (0.898 mV, VDD); 0 DRC markers | pass; worst clock pin 119.9 ps; IR 0.087% (1.048 mV, VDD); 0 DRC markers | R28 sign-off | met |
+| workload power, sign-off | recorded | 14.25 mW | 14.48 mW | R28 sign-off | recorded |
+| idle power, standard cells and decap, typical corner (make check-idle-power) | 15% of the workload's | 1.554 mW, 13.8% of 11.297 mW | 1.637 mW, 14.2% of 11.530 mW | R28 | met |
+| hand-off views and their checks (make check-port-budgets, check-views-read, check-lef-pins) | built, committed, each check passing | pass; 564 budget checks; chip-top session hold +0.362 ns slow, +0.075 ns fast | pass; 564 budget checks; hold +0.443 / +0.121 ns | R28 | met |
+| skew window clk_reg against clk_core at the pins, from the views | 0.15 ns either way | slow 0.779 later / 1.000 earlier; fast 0.283 / 0.337 | slow 0.779 / 0.868; fast 0.308 / 0.322 | R28 views | met |
+| spare cells (groups, cells, ties); farthest standard cell from a group | about 150 um, about 2% of logic cells | 77, 1,001, 308; 143.1 um placed, 175.5 um on the final database | 75, 975, 300; 143.1 um placed, 167.5 um on the final database | make check-floorplan, make list-spares, R28 | met when placed; tree buffers beyond it, see Status |
+| decap cells, capacitance (make report-decap, final database) | in every row where it fits | 35,694, 1,562.2 pF | 27,283, 1,167.8 pF | R28 | met |
+| first ECO round, changed cells | about 100 | 18 | 37 | R25 (kept by R28) | met |
+| logic cells (plan's count, synthesis log) | about 29,000 / 31,500 | 34,808 | 38,388 | R24 (kept by R28) | over the estimate, see doc/plan.rst |
+| utilization by the plan's definition, with spares | near 50% / 54% | 49.6% (48.3% without) | 55.6% (54.3%) | make check-floorplan, R28 | met |
+| outline | one for both, about 3:2 | die 1,836.48 x 1,232.28 um | the same, identical pins | make pin-diff and make check-lef-pins in R28: 383 pins identical | met |
+| flops behind clock gates (make check-gating) | 85% | 98.6% of 6,144 | 98.8% of 7,027 | R28 | met |
+| full scan, shift through every chain (make check-scan) | every flop on a chain | 6,144 flops on 8 chains, 77 spare flops apart, pass | 7,027 flops on 8 chains, 75 spare flops apart, pass | R28 | met |
+| SRAM clock lead, clk_reg balance (make check-clocks, slow corner) | 0.7 +/- 0.25 ns, 0.1 ns | lead 0.625 to 0.820 ns; clk_reg -0.044 ns | lead 0.536 to 0.768 ns; clk_reg +0.038 ns | R28 | met |
+| search of 44 blind decodes, cycles per blind decode | 30,000, 650 | 16,054, 554 | 16,054, 554 | bench workload run in R28's sign-off | met |
+| testbench, coverage, mutants | all pass, 90%, 26 of 30 | pass, 99.4% lines, 98.3% branches; mutants 30 of 30, 19 of 20 in control | pass, 99.4% lines, 98.4% branches; mutants 30 of 30, 19 of 20 in control | R28 sign-off | met |
 
 The logic-cell figure is the plan's count of mapped cells without buffers and ties. Sign-off's `synth_cells` counts every cell of the flattened netlist against the locked ceiling of 58,000 and 63,000.
 
 ## Status
 
-Closed: the five repairs below are in the RTL and pass the bench; the final revision is laid out on it and passes every project check, `make check-reset-paths` included. After `make views-commit`, `signoff run --release` gave SIGNOFF PASS on both revisions (31 checks each, the record within its bars), so the final revision is signed off on the repaired RTL. The base revision passes sign-off too, but is not closed while its reset path misses `make check-reset-paths` (below). Release 1.1 (run R21, commit 493ba2f) and release 1.0 (run R17, commit ac76ab9) stay signed off, with their tables below.
+Closed: the five repairs below are in the RTL and pass the bench, and both revisions are laid out on it and pass every project check, `make check-reset-paths` included. After `make views-commit`, `signoff run --release` gave SIGNOFF PASS on both revisions (31 checks each, the record within its bars), so both revisions are signed off on the repaired RTL, in one outline with identical pins. signoff/pending is empty. Release 1.1 (run R21, commit 493ba2f) and release 1.0 (run R17, commit ac76ab9) stay signed off, with their tables below.
 
 Open, plainly:
-- The base revision misses `make check-reset-paths`: the core reset's path from `view_hold` through the reset synchronizer's clear and the clear of `u_dci_output.count[0]` to `dci_valid` arrives 0.387 ns late against its 4.2 ns output budget (functional mode, slow corner, R27's extraction; the fast corner and the other ports pass, demap_ready +1.023 ns, mtch_tvalid +0.453 ns; the check stops at its first failing mode and corner, so the base revision's shift mode was not run). signoff/pending lists it. The last ECO round's reset-path step had the path at +0.286 ns (estimate), but the round's hold repair then put a delay cell (0.68 ns at the slow corner) at `view_hold`'s output, for removal at the synchronizer's clear pins, which the repair times with 0.2 ns of uncertainty between clk_reg and clk_core (0.05 ns at sign-off; 0.479 ns of removal slack at sign-off's margin with the cell, about 0.23 ns without it). The step times the reset paths before hold repair and not after it. The final revision's round added no such cell on its path, and passes at +0.100 ns. Mend: time the reset paths again after hold repair and keep its delay cells off them, or strengthen the rest of the path until it holds the delay; the base revision then needs the last ECO round, the finish stage, the views and both sign-off runs again, about 2 h 30 min.
-- The step's figures before routing were 0.10 to 0.14 ns better than the routed ones in R26 and R27 (final +0.243 estimated, +0.100 routed); its 0.1 ns margin is the least it needs.
+- `make signoff` in R28 started with R27's build folder, whose databases up to the fourth ECO round are R24's and R25's, not from an empty build folder; from synthesis it takes about four hours (R21, R24). The flow before the last ECO round has not changed since R24's commit 7806c57.
+- The routed reset paths came out 0.29 ns (base) and 0.15 ns (final) better than the last ECO round's figures before routing, which carry 0.2 ns of clock skew more than sign-off; two runs are too few to say how far that holds.
 - On the final databases, clock-tree buffers lie up to 175.5 um (base, clkload157) and 167.5 um (final, delaybuf_47_clk_core) from the nearest spare group's centre (`make list-spares`). `make check-floorplan` judges the reach on the placed database only, where it is 143.1 um.
-- `make signoff` in R27 started with the databases of R24 to R26, not from an empty build folder; from synthesis it takes about four hours (R21, R24).
 - The bench's skip and reset_core runs rely on a least search time (one cycle per trellis step of every blind decode) that the interface does not state; doc/verification.rst says so.
 - The timing models and chip-top budgets leave out the constraints' derates, as write_timing_model does, and give each output one delay.
 - Known repetition outside flow/ and checks/: the Makefile's -bad recipes, tb/run_local.sh, mch_fifo pointer logic, and port-list boilerplate in the RTL.
@@ -53,9 +52,9 @@ The repairs, each with a bench part that fails on the release 1.1 RTL (doc/verif
 - Each MCH FIFO side is reset by its own domain and empties itself on its own clock, so fifo_reset and rd_valid change only on clk_core edges and tdec_ready only on clk_tdec edges (checked in the gate bench).
 - The register reset is requested from a clk_reg register, so the register port's outputs switch on a clk_reg edge.
 
-Sign-off's timing leaves the clear arcs of registers off, so it does not time the paths from a reset request through clear pins to a port. `make check-reset-paths` times them at both corners of the last ECO round's extraction. The last ECO round (flow/eco_reset_paths.tcl) strengthens the core reset's paths to dci_valid, demap_ready and mtch_tvalid: it hangs the registers at the ports on a branch of their own from the top of the reset tree, swaps a delay cell on the paths for a buffer where hold allows, buffers the loads off the path of a register with more than two, and sizes the gates on the paths up in up to four passes. In R27 it took the worst path from -2.824 ns (base) and -2.900 ns (final) to +0.286 and +0.243 ns (estimates before routing).
+Sign-off's timing leaves the clear arcs of registers off, so it does not time the paths from a reset request through clear pins to a port. `make check-reset-paths` times them at both corners of the last ECO round's extraction. The last ECO round (flow/eco_reset_paths.tcl) strengthens the core reset's paths to dci_valid, demap_ready and mtch_tvalid after its first hold repair: it hangs the registers at the ports on a branch of their own from the top of the reset tree, buffers the loads off the path of the registers and of the gates ahead of the reset synchronizer, swaps a delay cell on the paths for a buffer where hold allows, and sizes the gates on the paths up in up to four passes. A second hold repair keeps the paths' nets, and the synchronizer's last stage gets the least delay in front of its clear pin that its removal needs. The round times every new or changed net with a placement estimate and the others with their extraction (flow/eco_annotate.tcl). In R28 the step took the worst path from -2.824 ns (base) and -2.900 ns (final) to +0.419 and +0.469 ns (estimates with the repair sessions' 0.2 ns of skew between clk_reg and clk_core), and the routed paths read +0.713 and +0.622 ns.
 
-Runs of this RTL: R23 (stopped at the final revision's global route), R24 (routed both revisions), R25 (ECO rounds; the sizing passes alone left dci_valid -0.784 ns on the base revision), R26 (the branch; -0.055 and -0.107 ns routed) and R27 (the table above). runs/r23_pcfich_route.rst and runs/r27_release.rst are their records.
+Runs of this RTL: R23 (stopped at the final revision's global route), R24 (routed both revisions), R25 (ECO rounds; the sizing passes alone left dci_valid -0.784 ns on the base revision), R26 (the branch; -0.055 and -0.107 ns routed), R27 (final revision closed, base revision -0.387 ns) and R28 (the table above). runs/r23_pcfich_route.rst, runs/r27_release.rst and runs/r28_release.rst are their records.
 
 ## Release 1.1
 
