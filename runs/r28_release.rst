@@ -94,7 +94,7 @@ Project checks
      - pass; +0.362, +0.075 ns; 0.779 / 1.000 ns, 0.283 / 0.337 ns
      - pass; +0.443, +0.121 ns; 0.779 / 0.868 ns, 0.308 / 0.322 ns
 
-``make check-reset-paths`` passed both modes at both corners of both revisions (fast corner, functional mode: dci_valid +2.564 ns base, +2.512 ns final; the shift mode's reset ports +26.9 ns and more). At the base revision's fast corner the worst path from clk_reg into clk_core is now the removal at ``u_core_reset.stage2``'s clear pin, +0.337 ns behind its new delay cell, equal to R27's worst (a data path, ``u_reg_buffer.pbch_open``). ``make pin-diff`` (pins identical) and ``make check-lef-pins`` (outline and 383 PIN sections identical, antenna areas aside) passed at the end of ``make signoff``.
+``make check-reset-paths`` passed both modes at both corners of both revisions (fast corner, functional mode: dci_valid +2.564 ns base, +2.512 ns final; in the shift mode, every path from a reset port +25.3 ns or more). At the base revision's fast corner the worst path from clk_reg into clk_core is now the removal at ``u_core_reset.stage2``'s clear pin, +0.337 ns behind its new delay cell, equal to R27's worst (a data path, ``u_reg_buffer.pbch_open``). ``make pin-diff`` (pins identical) and ``make check-lef-pins`` (outline and 383 PIN sections identical, antenna areas aside) passed at the end of ``make signoff``.
 
 Sign-off
 --------
