@@ -713,7 +713,7 @@ A reset of clk_core or clk_reg is first taken into the other of these two domain
    * - ``rst_reg_n``
      - The configuration registers and IRQ_ENABLE return to their reset values, the interrupt status is cleared, ``csr_irq`` falls and a register transfer in progress is lost. The core keeps working, and strobes from just after ``rst_reg_n`` falls take the reset values of the configuration until software writes the registers again. The counters and STATUS keep the core's values, which reads return again a few clk_reg cycles after the release. Events raised meanwhile are reported after the release.
    * - ``rst_tdec_n``
-     - The MCH FIFO is emptied on both sides and ``tdec_ready`` stays low until both sides are out of reset. An open MTCH SDU is ended with an abort beat. PDCCH and PBCH work goes on.
+     - The MCH FIFO is emptied on both sides and ``tdec_ready`` stays low until both sides are out of reset. Up to 4 more beats leave on the MTCH stream, and an SDU still open after them ends with an abort beat. PDCCH and PBCH work goes on.
 
 The interface specification (Vistula-PDCCH interface, section Clocks and resets) gives every case in full.
 

@@ -43,7 +43,7 @@ What a reset of one domain alone does:
    * - ``rst_reg_n``
      - The configuration registers and IRQ_ENABLE return to their reset values, the interrupt status is cleared and ``csr_irq`` falls. A transfer in progress on the register port is lost. The core keeps working. A strobe whose clk_core edge that samples ``sf_strobe`` comes no later than the first edge after ``rst_reg_n`` falls takes the programmed configuration, and one on the fourth edge or later takes the reset values of the configuration. A strobe on the second edge takes a bank, with the programmed or the reset values in its copy, and one on the third edge takes the reset values but may still take a bank. Every later strobe takes the reset values too, until software writes the registers again. The counters and STATUS are the core's and are not reset, and the counters keep counting. A read of them that the port takes before the 9th clk_reg edge after the release returns 0, and one taken on that edge or later returns the core's values. Events that the core raises in that time are kept and reported after the release.
    * - ``rst_tdec_n``
-     - The MCH FIFO is emptied on both sides and ``tdec_ready`` stays low until both sides are out of reset. The parser drops the transport block in progress. If an SDU was open on the MTCH stream, it is ended with an abort beat. Up to 4 beats of the SDU still leave after ``rst_tdec_n`` falls, and the abort beat follows them. PDCCH and PBCH work is not affected.
+     - The MCH FIFO is emptied on both sides and ``tdec_ready`` stays low until both sides are out of reset. The parser drops the transport block in progress. After ``rst_tdec_n`` falls, up to 4 more beats leave on the MTCH stream. They can complete the SDU that was open and start the next one, and an SDU that is still open after them ends with an abort beat. PDCCH and PBCH work is not affected.
 
 Note that a reset request is first taken into the neighbouring domains, which stop reading the resetting domain before its registers are cleared. The clk_core and clk_reg domains are neighbours. The clk_tdec domain reaches the rest of the block only through the MCH FIFO, whose Gray pointers are synchronized. Each side of the FIFO is reset only by its own domain and empties itself when its synchronizer shows the other side in reset, on the second or third edge of its own clock. After a reset of either side, ``tdec_ready`` rises at most 7 clk_tdec cycles after the later of the two releases.
 
