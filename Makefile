@@ -200,6 +200,7 @@ ci:
 	signoff run signoff/vistula_base.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/base
 	signoff run signoff/vistula_final.toml --only lock,design,bench,coverage --out $(SIGNOFF_CI)/final
 	$(MAKE) REV=base place check-floorplan check-reset-paths-bad
+	$(MAKE) check-wide-spacing-bad
 	signoff run signoff/vistula_base.toml --early build/base/4_place.odb
 	$(MAKE) REV=final synth
 	signoff run signoff/vistula_final.toml --early build/final/synth.v
@@ -208,7 +209,7 @@ ci:
 # Each -bad target shows its check failing on a broken copy in build/checks.
 CHECKS := build/checks/$(REV)
 
-.PHONY: check-xprop check-xprop-bad check-gating check-gating-bad check-scan check-scan-bad check-idle-power check-idle-power-bad check-idle-power-bad-trace check-clocks check-clocks-bad check-bench-bad
+.PHONY: check-xprop check-xprop-bad check-gating check-gating-bad check-scan check-scan-bad check-idle-power check-idle-power-bad check-idle-power-bad-trace check-clocks check-clocks-bad check-bench-bad check-wide-spacing check-wide-spacing-bad
 
 check-xprop:
 	tclsh checks/xprop.tcl $(DESIGN_JSON) $(CHECKS)/xprop
@@ -321,6 +322,24 @@ check-bench-bad:
 check-scan: finish
 	tclsh checks/scan_shift.tcl $(BUILD)/final.odb $(CHECKS)/scan
 
+# Wide-line spacing (the kit's rule Mn.e) on Metal2 to Metal5 of the signed-off GDS
+check-wide-spacing: finish
+	klayout -b -r checks/wide_spacing.py -rd gds=$(BUILD)/final.gds -rd top=vistula_pdcch -rd out=$(CHECKS)/wide_spacing
+
+# A written GDS with spaces at and around the rule's edges; the check must flag exactly the listed four
+check-wide-spacing-bad:
+	rm -rf build/checks/wide_spacing_bad
+	mkdir -p build/checks/wide_spacing_bad
+	klayout -b -r tests/cases/wide_spacing/plant.py -rd gds=build/checks/wide_spacing_bad/case.gds
+	@if klayout -b -r checks/wide_spacing.py -rd gds=build/checks/wide_spacing_bad/case.gds -rd top=wide_spacing_case \
+	        -rd out=build/checks/wide_spacing_bad -rd layers=Metal2,Metal5 2>&1 | tee build/checks/wide_spacing_bad/check.log; then \
+	    echo "check-wide-spacing-bad: the check passed spaces of 0.23 um beside wide lines"; exit 1; \
+	elif diff tests/cases/wide_spacing/expected.txt build/checks/wide_spacing_bad/wide_spacing.txt; then \
+	    echo "check-wide-spacing-bad: the check failed on the four planted places and no other, as it must"; \
+	else \
+	    echo "check-wide-spacing-bad: the check failed, but its markers are not the four planted places"; exit 1; \
+	fi
+
 # Rewire one SCD pin of chain 3 past its neighbour, one flop short
 check-scan-bad: place
 	rm -rf $(CHECKS)/scan_bad
@@ -357,13 +376,14 @@ SIGNOFF_JOBS := 3
 # Project checks of each revision
 # A check runs after the flow part named here (synth, place, finish or views), or after the
 # views if none is named. check-xprop reads only the RTL.
-SIGNOFF_CHECKS := check-xprop check-gating check-floorplan check-clocks check-scan check-reset-paths report-decap list-spares check-idle-power check-port-budgets check-views-read
+SIGNOFF_CHECKS := check-xprop check-gating check-floorplan check-clocks check-scan check-reset-paths check-wide-spacing report-decap list-spares check-idle-power check-port-budgets check-views-read
 SIGNOFF_AFTER_check-xprop := none
 SIGNOFF_AFTER_check-gating := synth
 SIGNOFF_AFTER_check-floorplan := place
 SIGNOFF_AFTER_check-clocks := finish
 SIGNOFF_AFTER_check-scan := finish
 SIGNOFF_AFTER_check-reset-paths := finish
+SIGNOFF_AFTER_check-wide-spacing := finish
 SIGNOFF_AFTER_check-idle-power := finish
 SIGNOFF_AFTER_report-decap := finish
 SIGNOFF_AFTER_list-spares := finish

@@ -747,7 +747,7 @@ To shift, set ``scan_en`` and ``test_mode`` to 1 and drive all three clocks from
 Power
 -----
 
-The block's grid has Metal1 rails, horizontal Metal5 straps (1.6 um, every 45.36 um) and the vertical TopMetal1 straps of the supply pins, in VDD and VSS pairs every 80 um. The SRAMs' supply pins are crossed by Metal5 stripes every 28 um, joined to TopMetal1. You join the TopMetal1 straps from your TopMetal2 grid. Feed every strap, with vias along its length, so that the block's drop is what its sign-off measured.
+The block's grid has Metal1 rails, horizontal Metal5 straps (1.6 um, every 45.36 um, each centred between two rows' rails) and the vertical TopMetal1 straps of the supply pins, in VDD and VSS pairs every 80 um. The SRAMs' supply pins are crossed by Metal5 stripes every 28 um, joined to TopMetal1. You join the TopMetal1 straps from your TopMetal2 grid. Feed every strap, with vias along its length, so that the block's drop is what its sign-off measured.
 
 The block keeps its static IR drop within 3% of the supply on each rail at the workload's power, and both revisions passed sign-off's static IR check on that limit in run R20, with ideal supplies at the TopMetal1 pins. The worst rail is VDD in both, with 0.809 mV (0.067% of 1.2 V, base) and 0.815 mV (0.068%, final), from the static analysis of the sign-off run's own output. Release 1.0 gave 0.099% and 0.071% (R17). Your grid's drop adds to this, so your own budget for the supply at the block's pins must leave room for the block's 3%.
 

@@ -560,7 +560,7 @@ The demapper pins sit on the west edge at C1, and the strobe, clk_core and rst_c
 Power grid
 ----------
 
-The grid has Metal1 rails, horizontal Metal5 straps at a 45.36 um pitch and vertical TopMetal1 straps in VDD and VSS pairs at an 80 um pitch. The rails join the grid only under TopMetal1, because Metal5 runs parallel to them. The SRAM supply pins (VDD!, VDDARRAY! and VSS!, upright on Metal4) are crossed by Metal5 stripes of a macro grid at a 28 um pitch, joined to TopMetal1 above. The TopMetal1 straps are the block's supply pins, and the chip joins them from TopMetal2, which the block leaves empty. The IR-drop limit is 3% per rail at the workload's power, all of it the block's, since there is no hardened partition below it.
+The grid has Metal1 rails, horizontal Metal5 straps at a 45.36 um pitch (12 rows) and vertical TopMetal1 straps in VDD and VSS pairs at an 80 um pitch. The rails join the grid only under TopMetal1, because Metal5 runs parallel to them. Each rail's via stack there has a Metal5 pad 0.62 um high, and the kit's rule M5.e asks 0.24 um between it and a strap, which is wider than 0.39 um; every strap is centred between two rails, 0.78 um from the pads on either side. The SRAM supply pins (VDD!, VDDARRAY! and VSS!, upright on Metal4) are crossed by Metal5 stripes of a macro grid at a 28 um pitch, joined to TopMetal1 above. The TopMetal1 straps are the block's supply pins, and the chip joins them from TopMetal2, which the block leaves empty. The IR-drop limit is 3% per rail at the workload's power, all of it the block's, since there is no hardened partition below it.
 
 Scan
 ----

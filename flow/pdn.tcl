@@ -28,8 +28,14 @@ set gap_centre 840.0
 set first [expr {fmod($gap_centre - $top_pitch / 4, $top_pitch)}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch $top_pitch -spacing [expr {$top_pitch / 2 - $top_width}] -offset $first
 
-# Lay horizontal Metal5 straps under TopMetal1
-add_pdn_stripe -grid core -layer Metal5 -width 1.6 -pitch 45.36 -spacing 21.08 -offset 10.0
+# Lay horizontal Metal5 straps under TopMetal1, each centred between two rails
+# Under TopMetal1 every rail gets a via stack whose Metal5 pad is 0.62 um high, and a strap is wider
+# than 0.39 um, so the kit's rule M5.e asks 0.24 um between them. Rows are 3.78 um high and a pair of
+# straps spans six rows, so centring every strap between two rails leaves 0.78 um to each pad.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set strap_width 1.6
+add_pdn_stripe -grid core -layer Metal5 -width $strap_width -pitch [expr {12 * $row_height}] \
+    -spacing [expr {6 * $row_height - $strap_width}] -offset [expr {2.5 * $row_height}]
 
 # Join rails and straps only under TopMetal1
 # Metal5 runs parallel to the rails, so a Metal1 to Metal5 connection would lay vias along whole rows.
