@@ -326,7 +326,7 @@ check-scan: finish
 check-wide-spacing: finish
 	klayout -b -r checks/wide_spacing.py -rd gds=$(BUILD)/final.gds -rd top=vistula_pdcch -rd out=$(CHECKS)/wide_spacing
 
-# A written GDS with spaces at and around the rule's edges; the check must flag exactly the listed four
+# A written GDS with spaces at and around the rule's edges; the check must flag exactly the listed five
 check-wide-spacing-bad:
 	rm -rf build/checks/wide_spacing_bad
 	mkdir -p build/checks/wide_spacing_bad
@@ -335,9 +335,9 @@ check-wide-spacing-bad:
 	        -rd out=build/checks/wide_spacing_bad -rd layers=Metal2,Metal5 2>&1 | tee build/checks/wide_spacing_bad/check.log; then \
 	    echo "check-wide-spacing-bad: the check passed spaces of 0.23 um beside wide lines"; exit 1; \
 	elif diff tests/cases/wide_spacing/expected.txt build/checks/wide_spacing_bad/wide_spacing.txt; then \
-	    echo "check-wide-spacing-bad: the check failed on the four planted places and no other, as it must"; \
+	    echo "check-wide-spacing-bad: the check failed on the five planted places and no other, as it must"; \
 	else \
-	    echo "check-wide-spacing-bad: the check failed, but its markers are not the four planted places"; exit 1; \
+	    echo "check-wide-spacing-bad: the check failed, but its markers are not the five planted places"; exit 1; \
 	fi
 
 # Rewire one SCD pin of chain 3 past its neighbour, one flop short

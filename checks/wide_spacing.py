@@ -9,7 +9,10 @@
 # narrow Metal5 pad faces a wide strap across less than 0.24 um; this check takes every pair of facing
 # edges of the merged drawing layer closer than the rule's space over a run of more than the rule's
 # length, and keeps a pair when one of its two sides is a part of the layer wider than the rule's width
-# (the layer opened by half that width, as the deck finds wide parts).
+# (the layer opened by half that width, as the deck finds wide parts). A pair counts where at least one
+# of its two sides is the block's own metal: the kit's cells (sg13g2_* and the SRAMs, RM_IHPSG13_*) are
+# the kit's layout, so a pair wholly inside them is counted apart and not judged, while a wire of the
+# block beside their metal is.
 #
 # Each layer prints one line, "wide_spacing: LAYER pass ..." or "wide_spacing: LAYER FAIL N markers ...",
 # with up to 20 marker centres in um, and DIR/wide_spacing.txt lists every marker. A layer with no
@@ -72,17 +75,26 @@ with open(os.path.join(out, "wide_spacing.txt"), "w") as listing:
         if metal.is_empty():
             fail(f"{name}: no shape on {LAYERS[name]}/0 in {gds}")
         metal.merge()
+        # The block's own shapes: all but those inside the kit's cells
+        shapes = top_cell.begin_shapes_rec(index)
+        shapes.unselect_cells("sg13g2_*")
+        shapes.unselect_cells("RM_IHPSG13_*")
+        own = pya.Region(shapes)
         # Parts wider than the rule's width: a part exactly that wide closes to nothing
         wide = metal.sized(-half_width).sized(half_width)
         pairs = metal.space_check(space, False, pya.Region.Euclidian, None, least_run, None)
         # The gap of each pair, grown by one unit so that it overlaps the metal on both of its sides
         gaps = pairs.polygons(1)
+        near_wide = gaps.interacting(wide)
         markers = sorted(((box.center().x * dbu, box.center().y * dbu)
-                          for box in (gap.bbox() for gap in gaps.interacting(wide).each())),
+                          for box in (gap.bbox() for gap in near_wide.interacting(own).each())),
                          key=lambda point: (point[1], point[0]))
+        inside_kit = near_wide.not_interacting(own).count()
         for x, y in markers:
             listing.write(f"{name} {x:.3f} {y:.3f}\n")
         rule = f"space {space_um} um beside lines wider than {width_um} um over runs of more than {run_um} um"
+        if inside_kit:
+            rule += f"; {inside_kit} more wholly inside the kit's cells, not counted"
         if markers:
             status = 1
             shown = ", ".join(f"({x:.2f}, {y:.2f})" for x, y in markers[:20])

@@ -158,7 +158,7 @@ It runs `signoff run` with lock, design, bench, coverage and mutants on the base
 | `make REV=base balance-probe` | runs the first ECO round's clk_reg balance step on the signed-off database and prints the offset before and after, writing nothing |
 | `make REV=base check-xprop check-gating check-clocks check-scan` | the project's own checks, each with a `-bad` target that shows it failing |
 | `make REV=base check-reset-paths` | the paths from the reset request registers (functional mode) and the reset ports (scan shift) through clear pins to the ports, at both corners of the ECO stage's extraction, with OpenSTA's clear arcs on, which sign-off's timing leaves off; `check-reset-paths-bad` gives csr_awready a 16 ns output delay on the placed database and must fail |
-| `make REV=base check-wide-spacing` | the kit's rule Mn.e (0.24 um of space beside a line wider than 0.39 um over a run of more than 1.0 um) on Metal2 to Metal5 of build/REV/final.gds, which the kit's deck in sign-off does not flag at a narrow pad beside a wide strap; `check-wide-spacing-bad` writes a GDS with four such spaces and three at the rule's edges, and the check must flag exactly the four |
+| `make REV=base check-wide-spacing` | the kit's rule Mn.e (0.24 um of space beside a line wider than 0.39 um over a run of more than 1.0 um) on Metal2 to Metal5 of build/REV/final.gds, which the kit's deck in sign-off does not flag at a narrow pad beside a wide strap; pairs wholly inside the kit's cells (the SRAMs' own layout) are counted apart and not judged; `check-wide-spacing-bad` writes a GDS with five such spaces, one of them beside a cell named as the kit's, three at the rule's edges and one inside that cell, and the check must flag exactly the five |
 | `make REV=base check-idle-power` | idle against workload standard-cell power on the routed netlist of either revision, every pin annotated from the bench's runs, with the largest instance groups of the idle run (about 8 minutes on the base revision's database, of which about 3 minutes build the bench); `check-idle-power-bad` lets the workload stand for idle, `check-idle-power-bad-trace` leaves clock pins without activity |
 | `tb/run_local.sh base` | the twelve bench runs in Verilator, for work between sign-off runs |
 | `python3 model/make_cases.py` | regenerates tests/cases from the reference model |
