@@ -16,16 +16,16 @@ vistula_base,timed_endpoints,32106
 vistula_base,wire_length_um,2.56635e+06
 vistula_final,bench_candidate_cycles,554
 vistula_final,bench_search_cycles,16054
-vistula_final,cell_area_um2,942419
+vistula_final,cell_area_um2,942138
 vistula_final,core_area_um2,2.19702e+06
 vistula_final,die_area_um2,2.26306e+06
 vistula_final,excepted_endpoints,6804
 vistula_final,exceptions,16
-vistula_final,hold_slack_ns,0.052169
+vistula_final,hold_slack_ns,0.050883
 vistula_final,max_delays_ns,8
 vistula_final,period_ns,8.333
-vistula_final,power_mw,14.4807
-vistula_final,setup_slack_ns,0.47601
+vistula_final,power_mw,14.4938
+vistula_final,setup_slack_ns,0.153896
 vistula_final,synth_cells,40272
 vistula_final,timed_endpoints,36284
-vistula_final,wire_length_um,2.94754e+06
+vistula_final,wire_length_um,2.94847e+06
