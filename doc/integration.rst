@@ -3,7 +3,7 @@ Vistula-PDCCH integration notes
 
 Vistula-PDCCH is one hard block, cell ``vistula_pdcch``, with a die of 1,836.48 x 1,232.28 um and seven SRAMs inside. You place it once per chip. It comes in two revisions, base and final, with the same outline and pins, so the final revision replaces the base one in place. The views and every figure taken from them are from run R20, release 1.1, which built both revisions with ``make signoff`` on a clean clone of commit 846a037. Its build folder held the stage databases of the release's earlier runs (R18 and R19). Placement was made again and came out byte for byte the same, and the clock tree and routing were kept, while the ECO rounds, the finish stage, the views and every check ran anew. Sign-off's verdict on each revision is given in the release record (runs/r20_release.rst). Where a figure of release 1.0 is kept for comparison, it is named as run R17. The figures change when the blocks are rebuilt, and the views are then written again from the new databases.
 
-abstract/ holds the views of run R28 (commit 41e4498), the layouts of the RTL after release 1.1's five repairs; the pins and outline are unchanged (``make check-lef-pins``). R28's figures for these notes: worst clock pin 98.1 ps (base) and 119.9 ps (final); clk_reg may be 0.779 ns later or 1.000 ns earlier than clk_core at the pins at the slow corner (base; final 0.779 and 0.868 ns), and 0.283 or 0.337 ns at the fast one (final 0.308 and 0.322 ns); the clk_reg offset -0.044 ns (base) and +0.038 ns (final) at the slow corner; 35,694 and 27,283 decap cells with 1,562.2 and 1,167.8 pF; idle power 13.8% (1.554 against 11.297 mW) and 14.2% (1.637 against 11.530 mW); sign-off setup +0.340 and +0.476 ns, hold +0.052 and +0.052 ns, workload power 14.25 and 14.48 mW. In both revisions the core reset's paths through clear pins reach the ports within their budgets (``make check-reset-paths``, worst dci_valid +0.713 and +0.622 ns at the slow corner). The rest of these notes gives release 1.1's figures, which the paragraph below describes, wherever R28 is not named.
+abstract/ holds the views of run R29 (commit 5baf302), the layouts of the RTL after release 1.1's five repairs, on the power grid whose Metal5 straps lie centred between the rails; the pins and outline are unchanged (``make check-lef-pins``). R29's figures for these notes: worst clock pin 79.4 ps (base) and 97.6 ps (final); clk_reg may be 0.735 ns later or 0.963 ns earlier than clk_core at the pins at the slow corner (base; final 0.925 and 0.849 ns), and 0.260 or 0.313 ns at the fast one (final 0.343 and 0.310 ns); the clk_reg offset +0.023 ns (base) and -0.022 ns (final) at the slow corner; 35,829 and 27,307 decap cells with 1,567.6 and 1,169.0 pF; idle power 13.8% (1.567 against 11.315 mW) and 14.3% (1.650 against 11.543 mW); sign-off setup +0.332 and +0.154 ns, hold +0.053 and +0.051 ns, workload power 14.27 and 14.49 mW, static IR drop 0.080% (0.958 mV, VDD) and 0.080% (0.965 mV, VSS). In both revisions the core reset's paths through clear pins reach the ports within their budgets (``make check-reset-paths``, worst dci_valid +0.672 and +0.795 ns at the slow corner). The rest of these notes gives release 1.1's figures, which the paragraph below describes, wherever R29 is not named.
 
 Run R21 (release 1.1, commit 493ba2f) rebuilt both revisions with ``make signoff`` from an empty build folder and reproduced R20's final revision byte for byte, databases and views alike. For the base revision it reproduced run R22, which had added two clock buffers to R20's base layout in the last ECO round (runs/r22_base_clock_slew.rst). The LEF is unchanged by them, and the Liberty models differ from R20's by fractions of a picosecond in the clock paths. abstract/ holds R21's views. The figures below are R20's and hold for R21, except these of the base revision, where R21 (as R22) reads: worst input hold with no driver +0.532 ns (slow) and +0.171 ns (fast), both at ``sf_sfn[2]``; clk_reg may be 0.576 ns later or 1.247 ns earlier than clk_core at the slow corner and 0.218 or 0.402 ns at the fast one; the clk_reg offset -0.002 ns (slow) and +0.042 ns (fast); 36,710 decap cells with 1,612.8 pF and 19,080 plain fill cells; idle power 13.9% (1.601 against 11.558 mW); sign-off setup +0.210 ns and workload power 14.51 mW.
 

@@ -499,5 +499,25 @@ Each run that decided something has a record in this folder. Figures are from th
      - 0
      - 0
      - 738,671
+   * - R29
+     - 5baf302, a power-grid trial's build folder
+     - base
+     - make signoff from placement, sign-off runs; reset paths pass (+0.672); wide spacing 0 markers
+     - +0.332 sign-off (record run)
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 656,586
+   * - R29
+     - 5baf302, a power-grid trial's build folder
+     - final
+     - make signoff from the power grid, sign-off runs; reset paths pass (+0.795); wide spacing 0 markers
+     - +0.154 sign-off (record run)
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 738,671
 
-Records: r01_acs_sizing.rst (R01, R02), r03_plan_outline.rst, r04_resized_outline.rst, r05_pcfich_register.rst, r06_final_placed.rst, r07_routed_base.rst, signoff_base.rst, r08_base_routed.rst, r09_final_routed.rst, r10_eco.rst, signoff_r10.rst, r11_eco_rc.rst, signoff_r11.rst, r12_idle_clock.rst, r13_rc_estimate.rst, r14_timing_correlation.rst, r15_idle_rebuild.rst, r17_release.rst (R16, R17), r18_release.rst (R18, R19), r20_release.rst (R20, release 1.1), r22_base_clock_slew.rst (R22, release 1.1 of the base revision), r21_release.rst (R21, release 1.1 from an empty build folder), r23_pcfich_route.rst (R23, the widened correlator at global route), r27_release.rst (R25, R26, R27: the reset paths to the ports and the layouts of the repaired RTL), r28_release.rst (R28: both revisions closed on the repaired RTL).
+Records: r01_acs_sizing.rst (R01, R02), r03_plan_outline.rst, r04_resized_outline.rst, r05_pcfich_register.rst, r06_final_placed.rst, r07_routed_base.rst, signoff_base.rst, r08_base_routed.rst, r09_final_routed.rst, r10_eco.rst, signoff_r10.rst, r11_eco_rc.rst, signoff_r11.rst, r12_idle_clock.rst, r13_rc_estimate.rst, r14_timing_correlation.rst, r15_idle_rebuild.rst, r17_release.rst (R16, R17), r18_release.rst (R18, R19), r20_release.rst (R20, release 1.1), r22_base_clock_slew.rst (R22, release 1.1 of the base revision), r21_release.rst (R21, release 1.1 from an empty build folder), r23_pcfich_route.rst (R23, the widened correlator at global route), r27_release.rst (R25, R26, R27: the reset paths to the ports and the layouts of the repaired RTL), r28_release.rst (R28: both revisions closed on the repaired RTL), r29_release.rst (R29: Metal5 straps clear of the rails' via pads, rule M5.e, and both revisions signed off again).

@@ -2,45 +2,50 @@
 
 Vistula-PDCCH is the LTE eMBMS and 5G broadcast control-region decoder and MCH extractor of a broadcast receiver modem, built as one flat hard block in IHP SG13G2 at 120 MHz with seven SRAMs. It takes soft REGs from the demapper and resolves the CFI from PCFICH. It searches the common and UE-specific search spaces with one tail-biting Viterbi decoder (32 add-compare-select units), and posts every DCI whose CRC matches a programmed RNTI. It also decodes PBCH, and parses MCH transport blocks into MTCH and MCCH SDUs on AXI4-Stream. It comes in two revisions with identical pins in one outline. The base revision is the first; the final revision adds SC-PTM reception (G-RNTI table, SC-RNTI and SC-MCCH occasions).
 
-![Routed base revision, run R28](runs/r28_routed_base.png)
+![Routed base revision, run R29](runs/r29_routed_base.png)
 
 ## Targets and results
 
-The table gives run R28 of commit 41e4498, the RTL with the five repairs listed under Status: `make -k signoff` on a clean clone, with the build folder of run R27 copied in at build/REV, so that every flow stage whose input files were unchanged kept its database (synthesis to the fourth ECO round are R24's and R25's, the last ECO round and all that follows ran in R28), `signoff` 1.6d, then `make views-commit` and `signoff run --release` on each revision. Later commits change only comments, documents, and the views and sign-off record that this run made. runs/r28_release.rst is the record of R28, runs/r27_release.rst that of R25 to R27, and runs/index.rst lists every run.
+The table gives run R29 of commit 5baf302, the RTL with the five repairs listed under Status and the power grid with its Metal5 straps centred between the rails: `make -k signoff` on a clean clone, which ran every stage from the final revision's power grid on (synthesis, floorplan and scan replacement of both revisions and the base revision's power grid came from a trial of the same flow that session), `make check-wide-spacing` on each revision by hand, `signoff` 1.6d, then `make views-commit` and `signoff run --release` on each revision. Later commits change only the wide-spacing check's counting of the kit's cells, comments, documents, and the views and sign-off record that this run made. runs/r29_release.rst is the record of R29, runs/r28_release.rst that of R28, and runs/index.rst lists every run.
 
 | Target | Limit | Base | Final | Source | State |
 |---|---|---|---|---|---|
-| sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `signoff run --release` | SIGNOFF PASS, 31 checks, `signoff run --release` | R28 | met |
-| reset paths through clear pins to the ports (make check-reset-paths), both modes and corners | 0 ns | pass, worst dci_valid +0.713 ns (functional mode, slow corner) | pass, worst dci_valid +0.622 ns (slow) | R28 | met |
-| setup, all modes and corners, extracted | 0 ns, 250 ps uncertainty, 5% derates | +0.340 ns (scan shift, recovery from rst_core_n) | +0.476 ns | R28 sign-off | met |
-| hold | 0 ns, 50 ps uncertainty | +0.052 ns | +0.052 ns | R28 sign-off | met |
-| slew, capacitance, fanout; clock-pin slew; DRC, LVS, routing, antennas; IR drop; equivalence, crossings, gate-level bench | pass; clock slew 150 ps at the typical corner | pass; worst clock pin 98.1 ps; IR 0.075% (0.898 mV, VDD); 0 DRC markers | pass; worst clock pin 119.9 ps; IR 0.087% (1.048 mV, VDD); 0 DRC markers | R28 sign-off | met |
-| workload power, sign-off | recorded | 14.25 mW | 14.48 mW | R28 sign-off | recorded |
-| idle power, standard cells and decap, typical corner (make check-idle-power) | 15% of the workload's | 1.554 mW, 13.8% of 11.297 mW | 1.637 mW, 14.2% of 11.530 mW | R28 | met |
-| hand-off views and their checks (make check-port-budgets, check-views-read, check-lef-pins) | built, committed, each check passing | pass; 564 budget checks; chip-top session hold +0.362 ns slow, +0.075 ns fast | pass; 564 budget checks; hold +0.443 / +0.121 ns | R28 | met |
-| skew window clk_reg against clk_core at the pins, from the views | 0.15 ns either way | slow 0.779 later / 1.000 earlier; fast 0.283 / 0.337 | slow 0.779 / 0.868; fast 0.308 / 0.322 | R28 views | met |
-| spare cells (groups, cells, ties); farthest standard cell from a group | about 150 um, about 2% of logic cells | 77, 1,001, 308; 143.1 um placed, 175.5 um on the final database | 75, 975, 300; 143.1 um placed, 167.5 um on the final database | make check-floorplan, make list-spares, R28 | met when placed; tree buffers beyond it, see Status |
-| decap cells, capacitance (make report-decap, final database) | in every row where it fits | 35,694, 1,562.2 pF | 27,283, 1,167.8 pF | R28 | met |
-| first ECO round, changed cells | about 100 | 18 | 37 | R25 (kept by R28) | met |
-| logic cells (plan's count, synthesis log) | about 29,000 / 31,500 | 34,808 | 38,388 | R24 (kept by R28) | over the estimate, see doc/plan.rst |
-| utilization by the plan's definition, with spares | near 50% / 54% | 49.6% (48.3% without) | 55.6% (54.3%) | make check-floorplan, R28 | met |
-| outline | one for both, about 3:2 | die 1,836.48 x 1,232.28 um | the same, identical pins | make pin-diff and make check-lef-pins in R28: 383 pins identical | met |
-| flops behind clock gates (make check-gating) | 85% | 98.6% of 6,144 | 98.8% of 7,027 | R28 | met |
-| full scan, shift through every chain (make check-scan) | every flop on a chain | 6,144 flops on 8 chains, 77 spare flops apart, pass | 7,027 flops on 8 chains, 75 spare flops apart, pass | R28 | met |
-| SRAM clock lead, clk_reg balance (make check-clocks, slow corner) | 0.7 +/- 0.25 ns, 0.1 ns | lead 0.625 to 0.820 ns; clk_reg -0.044 ns | lead 0.536 to 0.768 ns; clk_reg +0.038 ns | R28 | met |
-| search of 44 blind decodes, cycles per blind decode | 30,000, 650 | 16,054, 554 | 16,054, 554 | bench workload run in R28's sign-off | met |
-| testbench, coverage, mutants | all pass, 90%, 26 of 30 | pass, 99.4% lines, 98.3% branches; mutants 30 of 30, 19 of 20 in control | pass, 99.4% lines, 98.4% branches; mutants 30 of 30, 19 of 20 in control | R28 sign-off | met |
+| sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `signoff run --release` | SIGNOFF PASS, 31 checks, `signoff run --release` | R29 | met |
+| reset paths through clear pins to the ports (make check-reset-paths), both modes and corners | 0 ns | pass, worst dci_valid +0.672 ns (functional mode, slow corner) | pass, worst dci_valid +0.795 ns (slow) | R29 | met |
+| wide-line spacing, the kit's rule Mn.e on Metal2 to Metal5 of the GDS (make check-wide-spacing), which sign-off's deck does not flag here | 0.24 um beside a line wider than 0.39 um over a run of more than 1.0 um | pass, 0 markers (698 on Metal5 with the grid of e439d5f) | pass, 0 markers (698 with the old grid) | R29 | met |
+| setup, all modes and corners, extracted | 0 ns, 250 ps uncertainty, 5% derates | +0.332 ns (scan shift, recovery from rst_core_n) | +0.154 ns (functional, a clock gate's enable in the candidate dematcher) | R29 sign-off | met |
+| hold | 0 ns, 50 ps uncertainty | +0.053 ns | +0.051 ns | R29 sign-off | met |
+| slew, capacitance, fanout; clock-pin slew; DRC, LVS, routing, antennas; IR drop; equivalence, crossings, gate-level bench | pass; clock slew 150 ps at the typical corner | pass; worst clock pin 79.4 ps; IR 0.080% (0.958 mV, VDD); 0 DRC markers | pass; worst clock pin 97.6 ps; IR 0.080% (0.965 mV, VSS); 0 DRC markers | R29 sign-off | met |
+| workload power, sign-off | recorded | 14.27 mW | 14.49 mW | R29 sign-off | recorded |
+| idle power, standard cells and decap, typical corner (make check-idle-power) | 15% of the workload's | 1.567 mW, 13.8% of 11.315 mW | 1.650 mW, 14.3% of 11.543 mW | R29 | met |
+| hand-off views and their checks (make check-port-budgets, check-views-read, check-lef-pins) | built, committed, each check passing | pass; 564 budget checks; chip-top session hold +0.346 ns slow, +0.094 ns fast | pass; 564 budget checks; hold +0.483 / +0.171 ns | R29 | met |
+| skew window clk_reg against clk_core at the pins, from the views | 0.15 ns either way | slow 0.735 later / 0.963 earlier; fast 0.260 / 0.313 | slow 0.925 / 0.849; fast 0.343 / 0.310 | R29 views | met |
+| spare cells (groups, cells, ties); farthest standard cell from a group | about 150 um, about 2% of logic cells | 77, 1,001, 308; 143.1 um placed, 176.3 um on the final database | 75, 975, 300; 143.1 um placed, 167.5 um on the final database | make check-floorplan, make list-spares, R29 | met when placed; tree buffers beyond it, see Status |
+| decap cells, capacitance (make report-decap, final database) | in every row where it fits | 35,829, 1,567.6 pF | 27,307, 1,169.0 pF | R29 | met |
+| first ECO round, changed cells | about 100 | 16 | 18 | R29 | met |
+| logic cells (plan's count, synthesis log) | about 29,000 / 31,500 | 34,808 | 38,388 | R29 (the same as R24's) | over the estimate, see doc/plan.rst |
+| utilization by the plan's definition, with spares | near 50% / 54% | 49.6% (48.3% without) | 55.6% (54.3%) | make check-floorplan, R29 | met |
+| outline | one for both, about 3:2 | die 1,836.48 x 1,232.28 um | the same, identical pins | make pin-diff and make check-lef-pins in R29: 383 pins identical | met |
+| flops behind clock gates (make check-gating) | 85% | 98.6% of 6,144 | 98.8% of 7,027 | R29 | met |
+| full scan, shift through every chain (make check-scan) | every flop on a chain | 6,144 flops on 8 chains, 77 spare flops apart, pass | 7,027 flops on 8 chains, 75 spare flops apart, pass | R29 | met |
+| SRAM clock lead, clk_reg balance (make check-clocks, slow corner) | 0.7 +/- 0.25 ns, 0.1 ns | lead 0.555 to 0.843 ns; clk_reg +0.023 ns | lead 0.524 to 0.684 ns; clk_reg -0.022 ns | R29 | met |
+| search of 44 blind decodes, cycles per blind decode | 30,000, 650 | 16,054, 554 | 16,054, 554 | bench workload run in R29's sign-off | met |
+| testbench, coverage, mutants (by the design's own bench, as a release counts them) | all pass, 90%, 26 of 30 | pass, 99.4% lines, 98.3% branches; mutants 29 of 30, 19 of 20 in control | pass, 99.4% lines, 98.4% branches; mutants 29 of 30, 19 of 20 in control | R29 sign-off | met |
 
 The logic-cell figure is the plan's count of mapped cells without buffers and ties. Sign-off's `synth_cells` counts every cell of the flattened netlist against the locked ceiling of 58,000 and 63,000.
 
 ## Status
 
-Closed: the five repairs below are in the RTL and pass the bench, and both revisions are laid out on it and pass every project check, `make check-reset-paths` included. After `make views-commit`, `signoff run --release` gave SIGNOFF PASS on both revisions (31 checks each, the record within its bars), so both revisions are signed off on the repaired RTL, in one outline with identical pins. signoff/pending is empty. Release 1.1 (run R21, commit 493ba2f) and release 1.0 (run R17, commit ac76ab9) stay signed off, with their tables below.
+Closed: the five repairs below are in the RTL and pass the bench, and both revisions are laid out on it and pass every project check, `make check-reset-paths` and `make check-wide-spacing` included. After `make views-commit`, `signoff run --release` gave SIGNOFF PASS on both revisions (31 checks each, the record within its bars), so both revisions are signed off on the repaired RTL and the new power grid, in one outline with identical pins. signoff/pending is empty.
+
+The kit's rule M5.e (0.24 um of space beside a Metal5 line wider than 0.39 um over a run of more than 1.0 um) was broken at 698 places on each revision of commit e439d5f, between every core Metal5 strap and the via pads of the next rail under TopMetal1 (0.23 um). The straps are now centred between two rails, 0.78 um from the pads (flow/pdn.tcl). Sign-off's drc did not flag those places and does not judge the rule there: the kit's KLayout deck, which it runs, states the rule as a separation between the layer and its wide parts and passed the old grid. `make check-wide-spacing` stands in for it on Metal2 to Metal5 of each revision's GDS and finds 0 markers in R29 (698 on Metal5 of the old grid). It does not judge the kit's own SRAM layouts, where 448 Metal2 and 1,603 Metal3 pairs fit the rule's text with no wire of the block on either side (runs/r29_release.rst). Release 1.1 (run R21, commit 493ba2f) and release 1.0 (run R17, commit ac76ab9) stay signed off, with their tables below.
 
 Open, plainly:
-- `make signoff` in R28 started with R27's build folder, whose databases up to the fourth ECO round are R24's and R25's, not from an empty build folder; from synthesis it takes about four hours (R21, R24). The flow before the last ECO round has not changed since R24's commit 7806c57.
-- The routed reset paths came out 0.29 ns (base) and 0.15 ns (final) better than the last ECO round's figures before routing, which carry 0.2 ns of clock skew more than sign-off; two runs are too few to say how far that holds.
-- On the final databases, clock-tree buffers lie up to 175.5 um (base, clkload157) and 167.5 um (final, delaybuf_47_clk_core) from the nearest spare group's centre (`make list-spares`). `make check-floorplan` judges the reach on the placed database only, where it is 143.1 um.
+- `make signoff` in R29 ran every stage from placement on (4 h 03 min), but synthesis, floorplan and scan replacement of both revisions and the base revision's power grid came from a trial of the same flow, made that session in another build folder; it did not start from an empty build folder itself. Its list of parts was that of the commit before, so `make check-wide-spacing` ran by hand on each revision and `make signoff`'s part table lists it as not run.
+- The routed reset paths came out better than the last ECO round's figures before routing, which carry 0.2 ns of clock skew more than sign-off: by 0.29 and 0.15 ns in R28 and by 0.34 and 0.19 ns in R29 (base, final). Two runs are still few to rely on that margin.
+- The final revision's setup slack went from +0.476 ns (R28) to +0.154 ns in R29, on a clock gate's enable in the candidate dematcher (functional mode, slow corner), after the whole flow ran again on the new grid; it is met.
+- At a release, mutants count the design's own bench alone. There, one mutant of the draw survives on each revision (29 of 30: rtl/clock_reset.v:264, vd_cmd_valid held at 1 in the Viterbi gate's enable): it changes no output, the gate bench catches it (`make check-bench-bad` plants the same fault), and sign-off's equivalence proof did not set it aside in this run.
+- On the final databases, clock-tree buffers lie up to 176.3 um (base, clkload157) and 167.5 um (final, delaybuf_47_clk_core) from the nearest spare group's centre (`make list-spares`). `make check-floorplan` judges the reach on the placed database only, where it is 143.1 um.
 - The bench's skip and reset_core runs rely on a least search time (one cycle per trellis step of every blind decode) that the interface does not state; doc/verification.rst says so.
 - The timing models and chip-top budgets leave out the constraints' derates, as write_timing_model does, and give each output one delay.
 - Known repetition outside flow/ and checks/: the Makefile's -bad recipes, tb/run_local.sh, mch_fifo pointer logic, and port-list boilerplate in the RTL.
@@ -52,9 +57,9 @@ The repairs, each with a bench part that fails on the release 1.1 RTL (doc/verif
 - Each MCH FIFO side is reset by its own domain and empties itself on its own clock, so fifo_reset and rd_valid change only on clk_core edges and tdec_ready only on clk_tdec edges (checked in the gate bench).
 - The register reset is requested from a clk_reg register, so the register port's outputs switch on a clk_reg edge.
 
-Sign-off's timing leaves the clear arcs of registers off, so it does not time the paths from a reset request through clear pins to a port. `make check-reset-paths` times them at both corners of the last ECO round's extraction. The last ECO round (flow/eco_reset_paths.tcl) strengthens the core reset's paths to dci_valid, demap_ready and mtch_tvalid after its first hold repair: it hangs the registers at the ports on a branch of their own from the top of the reset tree, buffers the loads off the path of the registers and of the gates ahead of the reset synchronizer, swaps a delay cell on the paths for a buffer where hold allows, and sizes the gates on the paths up in up to four passes. A second hold repair keeps the paths' nets, and the synchronizer's last stage gets the least delay in front of its clear pin that its removal needs. The round times every new or changed net with a placement estimate and the others with their extraction (flow/eco_annotate.tcl). In R28 the step took the worst path from -2.824 ns (base) and -2.900 ns (final) to +0.419 and +0.469 ns (estimates with the repair sessions' 0.2 ns of skew between clk_reg and clk_core), and the routed paths read +0.713 and +0.622 ns.
+Sign-off's timing leaves the clear arcs of registers off, so it does not time the paths from a reset request through clear pins to a port. `make check-reset-paths` times them at both corners of the last ECO round's extraction. The last ECO round (flow/eco_reset_paths.tcl) strengthens the core reset's paths to dci_valid, demap_ready and mtch_tvalid after its first hold repair: it hangs the registers at the ports on a branch of their own from the top of the reset tree, buffers the loads off the path of the registers and of the gates ahead of the reset synchronizer, swaps a delay cell on the paths for a buffer where hold allows, and sizes the gates on the paths up in up to four passes. A second hold repair keeps the paths' nets, and the synchronizer's last stage gets the least delay in front of its clear pin that its removal needs. The round times every new or changed net with a placement estimate and the others with their extraction (flow/eco_annotate.tcl). In R29 the step took the worst path from -3.033 ns (base) and -2.055 ns (final) to +0.332 and +0.603 ns (estimates with the repair sessions' 0.2 ns of skew between clk_reg and clk_core), and the routed paths read +0.672 and +0.795 ns.
 
-Runs of this RTL: R23 (stopped at the final revision's global route), R24 (routed both revisions), R25 (ECO rounds; the sizing passes alone left dci_valid -0.784 ns on the base revision), R26 (the branch; -0.055 and -0.107 ns routed), R27 (final revision closed, base revision -0.387 ns) and R28 (the table above). runs/r23_pcfich_route.rst, runs/r27_release.rst and runs/r28_release.rst are their records.
+Runs of this RTL: R23 (stopped at the final revision's global route), R24 (routed both revisions), R25 (ECO rounds; the sizing passes alone left dci_valid -0.784 ns on the base revision), R26 (the branch; -0.055 and -0.107 ns routed), R27 (final revision closed, base revision -0.387 ns), R28 (both revisions signed off on the old power grid) and R29 (the table above, on the new grid). runs/r23_pcfich_route.rst, runs/r27_release.rst, runs/r28_release.rst and runs/r29_release.rst are their records.
 
 ## Release 1.1
 
