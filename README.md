@@ -38,7 +38,10 @@ The logic-cell figure is the plan's count of mapped cells without buffers and ti
 
 Closed: the five repairs below are in the RTL and pass the bench, and both revisions are laid out on it and pass every project check, `make check-reset-paths` and `make check-wide-spacing` included. After `make views-commit`, `signoff run --release` gave SIGNOFF PASS on both revisions (31 checks each, the record within its bars), so both revisions are signed off on the repaired RTL and the new power grid, in one outline with identical pins. signoff/pending is empty.
 
-The kit's rule M5.e (0.24 um of space beside a Metal5 line wider than 0.39 um over a run of more than 1.0 um) was broken at 698 places on each revision of commit e439d5f, between every core Metal5 strap and the via pads of the next rail under TopMetal1 (0.23 um). The straps are now centred between two rails, 0.78 um from the pads (flow/pdn.tcl). Sign-off's drc did not flag those places and does not judge the rule there: the kit's KLayout deck, which it runs, states the rule as a separation between the layer and its wide parts and passed the old grid. `make check-wide-spacing` stands in for it on Metal2 to Metal5 of each revision's GDS and finds 0 markers in R29 (698 on Metal5 of the old grid). It does not judge the kit's own SRAM layouts, where 448 Metal2 and 1,603 Metal3 pairs fit the rule's text with no wire of the block on either side (runs/r29_release.rst). Release 1.1 (run R21, commit 493ba2f) and release 1.0 (run R17, commit ac76ab9) stay signed off, with their tables below.
+The kit's rule M5.e (0.24 um of space beside a Metal5 line wider than 0.39 um over a run of more than 1.0 um) was broken at 698 places on each revision of commit e439d5f, between every core Metal5 strap and the via pads of the next rail under TopMetal1 (0.23 um). The straps are now centred between two rails, 0.78 um from the pads (flow/pdn.tcl). Sign-off's drc did not flag those places: the kit's KLayout deck, which it runs, states the rule as a separation between the layer and its wide parts, and its table of Metal2 to Metal5 rules passed the old power grid, streamed to GDS, with no marker. `make check-wide-spacing` stands in for it on Metal2 to Metal5 of each revision's GDS and finds 0 markers in R29 (698 on Metal5 of the old grid). It does not judge the kit's own SRAM layouts, where 448 Metal2 and 1,603 Metal3 pairs fit the rule's text with no wire of the block on either side (runs/r29_release.rst). Release 1.1 (run R21, commit 493ba2f) and release 1.0 (run R17, commit ac76ab9) passed sign-off, with their tables below, but were laid out on the old grid.
+
+Known issues:
+- vistula_base:drc:rule/M5.e, and the same rule on vistula_final, in releases 1.1 and 1.0: their layouts have the old grid, whose straps lie 0.23 um from the rails' via pads (698 places on each revision of e439d5f's flow, the same grid). Their GDS files were not rebuilt here, so `make check-wide-spacing` has not run on them. R29's layouts are free of it.
 
 Open, plainly:
 - `make signoff` in R29 ran every stage from placement on (4 h 03 min), but synthesis, floorplan and scan replacement of both revisions and the base revision's power grid came from a trial of the same flow, made that session in another build folder; it did not start from an empty build folder itself. Its list of parts was that of the commit before, so `make check-wide-spacing` ran by hand on each revision and `make signoff`'s part table lists it as not run.
@@ -63,7 +66,7 @@ Runs of this RTL: R23 (stopped at the final revision's global route), R24 (route
 
 ## Release 1.1
 
-Release 1.1 is commit 493ba2f, as run R21 built it: `make -k signoff` on a clean clone of commit b67a6c1 (whose flow 493ba2f keeps unchanged) with an empty build folder, `signoff` 1.6d, then `make views-commit` and `signoff run --release` on each revision. R21 reproduced byte for byte the databases and views of the earlier runs of this release, R20 (final revision) and R22 (base revision, with the clock-slew step of the last ECO round), whose views abstract/ holds. runs/r21_release.rst is the record, runs/r20_release.rst and runs/r22_base_clock_slew.rst tell how the release got there, and runs/index.rst lists every run. It stays buildable from its commit, and so does release 1.0 (run R17, commit ac76ab9), whose table follows.
+Release 1.1 breaks the kit's rule M5.e on Metal5 (see Known issues under Status). Release 1.1 is commit 493ba2f, as run R21 built it: `make -k signoff` on a clean clone of commit b67a6c1 (whose flow 493ba2f keeps unchanged) with an empty build folder, `signoff` 1.6d, then `make views-commit` and `signoff run --release` on each revision. R21 reproduced byte for byte the databases and views of the earlier runs of this release, R20 (final revision) and R22 (base revision, with the clock-slew step of the last ECO round), whose views abstract/ holds. runs/r21_release.rst is the record, runs/r20_release.rst and runs/r22_base_clock_slew.rst tell how the release got there, and runs/index.rst lists every run. It stays buildable from its commit, and so does release 1.0 (run R17, commit ac76ab9), whose table follows.
 
 | Target | Limit | Base | Final | Source | State |
 |---|---|---|---|---|---|
@@ -108,7 +111,7 @@ Open and weak points of release 1.1:
 
 ## Release 1.0
 
-Release 1.0 is run R17: `make signoff` on a clean clone of commit 4deefc6 with an empty build folder, then `signoff run --release` (`signoff` 1.6d) on both revisions, after `make views-commit` had put that run's LEF and Liberty views into abstract/. Its commit is ac76ab9, and runs/r17_release.rst is its record.
+Release 1.0 breaks the kit's rule M5.e on Metal5 (see Known issues under Status). Release 1.0 is run R17: `make signoff` on a clean clone of commit 4deefc6 with an empty build folder, then `signoff run --release` (`signoff` 1.6d) on both revisions, after `make views-commit` had put that run's LEF and Liberty views into abstract/. Its commit is ac76ab9, and runs/r17_release.rst is its record.
 
 | Target | Limit | Base | Final | Run | State |
 |---|---|---|---|---|---|
